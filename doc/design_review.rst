@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Rows R1 to R11 come from
+the first review, S1 to S5 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The scanner holds a pair word while a stream word does its own
+       read-modify-write of it, and the scanner's write-back restores the old
+       target.
+     - high
+     - One open word, held by the scanner. Target writes to it change the
+       flop copy, and read-modify-writes never overlap on one word.
+     - ``test=review`` (updates aimed at the served word),
+       ``test=backpressure``
+   * - R2
+     - A swap sets busy bit a on output j as a direct assignment would, so
+       bit b stays clear and a later pair takes slot b twice at j.
+     - high
+     - A swap changes exactly four busy bits: i takes a, j takes b and the
+       end vertex toggles a and b.
+     - ``test=review`` (two-edge swaps), frame check after every run
+   * - R3
+     - A cached or prefetched busy row is written back over the end-vertex
+       toggle of a swap.
+     - high
+     - Only the rows of the current i and j are cached, and the end vertex
+       can be neither, so its toggle is made in memory.
+     - ``test=review`` (swaps ending next to the following pair), frame
+       check
+   * - R4
+     - A slot-table row is read before the in-flight write of the same row
+       and written back without it.
+     - high
+     - Operations of different pairs, swaps and releases never overlap in
+       the slot tables. An assertion in the allocator checks it.
+     - ``test=review`` (next pair's only free slot equal to the last one),
+       frame check
+   * - R5
+     - Recolouring one edge a hop overwrites the field that the next hop
+       reads, and the walk bounces between two vertices.
+     - high
+     - Each hop exchanges the current vertex's a and b fields in its own
+       view, and the next vertex is the old value of the followed field.
+     - ``test=review`` (swaps of 1, 2 and over 30 edges), ``test=workload``
+   * - R6
+     - A blocked pair is retried before the release that frees its slot and
+       is never retried after it.
+     - high
+     - Blocking is decided from per-port full flags that follow the busy
+       rows, so the pair is served in the first round after the release.
+     - ``test=review`` (both word orders), ``test=oversub``
+   * - R7
+     - A toggle handshake repeats or invents a transfer after a reset of one
+       side.
+     - high
+     - Four-phase level handshake, levels reset to 0, transfers start on a
+       rising request seen after a low one, core-ready level.
+     - ``test=resets``
+   * - R8
+     - A commit requested without strobes pauses the allocator for good, and
+       a skipped slot is never copied.
+     - medium
+     - The copy starts at the slot 0 strobe and runs at full speed. A
+       waiting commit can be cancelled, and its state is in STATUS.
+     - ``test=commit``
+   * - R9
+     - A port completes a transfer in the cycle in which its reset is
+       asserted.
+     - medium
+     - ``dmd_ready`` and ``csr_ack`` are ANDed with the synchroniser output,
+       bounded by a maximum delay from the reset port.
+     - ``test=resets``
+   * - R10
+     - The live macros as a column under the notch do not fit the arm.
+     - medium
+     - All nine 256x64 stand in one row along the south edge in R0 and MY
+       pairs.
+     - floorplan check in CI, global route overflow
+   * - R11
+     - The throughput estimate mixed start and end loads and applied the
+       swap cost unevenly.
+     - medium
+     - The specification states the loads and costs, and the model prints
+       its estimate for the bench's workload.
+     - ``test=workload`` (``FIGURE update_cycles``)
+   * - S1
+     - A started commit waits for strobes that stop or come slowly, so the
+       allocator stays paused for a frame or for good.
+     - high
+     - The copy no longer follows the strobes. Rows not yet copied are
+       served from the out-view, which is frozen during the copy.
+     - ``test=commit`` (strobes stopped, skipped slot 255)
+   * - S2
+     - Releases read about 70 candidate rows each at a 75% load, so an
+       update that lowers 512 pairs takes about 37,000 cycles, and the
+       workload has no releases.
+     - high
+     - None yet. The specification states the release cost, and the case
+       stays open.
+     - ``test=release`` (function only)
+   * - S3
+     - After a register-port reset, the acknowledge of an older access
+       completes a newer one.
+     - high
+     - The core raises the acknowledge only while the request that started
+       the access is still high, and keeps a later rise as a new access.
+     - ``test=resets``, ``test=review``
+   * - S4
+     - A commit publishes a half-allocated update, and no status shows when
+       allocation is complete.
+     - medium
+     - STATUS has a settled bit, and software commits after it. The
+       interface chapter says that a commit publishes the frame as it is.
+     - ``test=workload``, ``test=commit``
+   * - S5
+     - A core reset clears the read data while the register port samples
+       it, and no error is reported.
+     - medium
+     - The read data and error registers have no reset and are loaded only
+       when an access completes.
+     - ``test=review``

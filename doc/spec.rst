@@ -1,0 +1,315 @@
+Nankeen-TSA specification
+=========================
+
+Nankeen-TSA is the frame time-slot allocator of a TDM cell-switch fabric with
+32 inputs and 32 outputs. It holds a 32x32 matrix of slots-per-frame targets
+and builds, by bipartite edge colouring, a frame of ``FRAME`` slots in which
+every slot is a conflict-free partial permutation of inputs to outputs. A
+committed frame is copied to a live table, which the crossbar reads one slot
+at a time. The block is implemented on ASAP7 with seven metals (M1 to M7) at
+850 MHz.
+
+What is visible at the ports is specified in the interface chapter. This
+chapter gives the organisation behind it, the clocking, the floorplan and
+the budgets from which the implementation is built.
+
+Level and parameters
+--------------------
+
+The block is one flat level, ``tsa``, with the top module ``tsa``. There are
+no hardened partitions, so the sign-off timing of the level is the flat
+timing of the whole block.
+
+============  =====================  ========================================
+name          value                  notes
+============  =====================  ========================================
+``FRAME``     256 (128 to 256)       slots per frame
+``SLOT_W``    ``$clog2(FRAME)``      slot index width
+``COUNT_W``   8                      target and allocated count of a pair
+============  =====================  ========================================
+
+All twelve memories keep their full size whatever ``FRAME`` is. A busy row
+uses its low ``FRAME`` bits and a table uses its first ``FRAME`` rows.
+
+Clocks, resets and modes
+------------------------
+
+=============  ============  ============  ===========  ===============================
+clock          port          func          shift        domain
+=============  ============  ============  ===========  ===============================
+``clk``        ``clk``       1.176 ns      10 ns        allocator, tables, stream,
+                                                        readout, core side of the
+                                                        register handshake
+``csr_clk``    ``csr_clk``   8.0 ns        10 ns        register port
+=============  ============  ============  ===========  ===============================
+
+The two clocks are asynchronous. Each domain has an active-low reset input
+(``rst_n``, ``csr_rst_n``) that is asserted asynchronously and released
+through a two-stage reset synchroniser in its own domain. ASAP7 scan flops
+have no asynchronous reset, so every other flop takes a synchronous reset
+from its domain's synchroniser output. In scan mode the synchronisers are
+bypassed so that reset is controlled from the pin.
+
+A port could otherwise complete a handshake in the cycle in which its reset
+is asserted, because flops take the reset at the next edge. ``dmd_ready`` and
+``csr_ack`` are therefore ANDed with their domain's synchroniser output,
+which falls as soon as the reset input is asserted. That path is bounded by
+a maximum delay from the reset port.
+
+The register port and the core cross by a four-phase level handshake. The
+request and acknowledge are levels, each through a two-stage synchroniser,
+and both reset to 0. The core starts an access only on a rising request that
+it sees after it has seen the request low since its own reset. It captures
+the address and write data, which are held in ``csr_clk`` registers without
+reset for as long as the request is high. It answers by raising the
+acknowledge only if the request is still high when the access completes.
+When the request falls during an access, the core completes or drops it
+without an acknowledge, so an acknowledge can never be taken for a later
+access. The read data and error are held in core registers without reset,
+loaded only when an access completes, so a core reset cannot change them
+while the register port samples them. A synchronised core-ready level tells
+the register port when the core is in reset or init, and an access then
+completes at once with ``csr_err``.
+
+The minimum reset lengths, derived from these stages, are in the interface
+chapter.
+
+Memories
+--------
+
+All twelve memories are kit fakeram macros behind two wrappers,
+``tsa_sram_64x256`` and ``tsa_sram_256x64``. They are single-ported with no
+write mask and a 218 ps clock-to-output, and have typical views only, so
+every field update is a read-modify-write and every macro path carries a 10%
+derate. The kit ships no model of fakeram7_64x256, and the project's own is
+``macros/fakeram7_64x256.sv``.
+
+==================  =================  ============================================
+instances           macro              contents
+==================  =================  ============================================
+``u_req_mem``       fakeram7_64x256    word 2i+h holds pairs (i, 16h to 16h+15),
+                                       each as {allocated, target}
+``u_busy_in``       fakeram7_64x256    word i is input i's slot-busy map
+``u_busy_out``      fakeram7_64x256    word j is output j's slot-busy map
+``u_in_view_0..2``  fakeram_256x64     row s holds 32 input fields
+                                       {valid, output} of slot s
+``u_out_view_0..2`` fakeram_256x64     row s holds 32 output fields
+                                       {valid, input} of slot s
+``u_live_0..2``     fakeram_256x64     the committed out-view, read by the
+                                       readout
+==================  =================  ============================================
+
+A 192-bit row is split over three macros, bits 63 to 0 in the first. The
+out-view row has the layout of ``xbar_cfg``.
+
+Every macro input comes from a flop and every macro output is registered
+before logic, in the cycle after a read only, since the fakeram output is
+unknown after a cycle without a read. In scan mode the wrappers hold the
+chip enables low.
+
+Units
+-----
+
+=========================  ==================================================
+module                     job
+=========================  ==================================================
+``tsa``                    top, memory port muxes
+``tsa_csr_cdc``            register port protocol and the handshake
+``tsa_csr``                register map on the core side
+``tsa_demand``             skid buffer and decode of the demand stream
+``tsa_allocator``          allocation engine
+``tsa_req_table``          ``u_req_mem``, the open word, target updates
+``tsa_scanner``            rounds over the pair words, pair choice
+``tsa_slot_search``        busy-row caches, free-slot find-first
+``tsa_find_first``         rotating-priority find-first
+``tsa_alloc_ctrl``         direct assignment, swap, release, write-back
+``tsa_walker``             alternating-path walk over four row caches
+``tsa_commit``             copy of the out-view into the live table
+``tsa_readout``            strobe, live read, ``xbar_cfg``
+``tsa_init``               init sweep after a core reset
+``tsa_sram_64x256``,       memory wrappers
+``tsa_sram_256x64``
+``tsa_icg``                clock gate with test enable
+``tsa_sync``,              synchronisers
+``tsa_reset_sync``
+=========================  ==================================================
+
+Allocation
+----------
+
+The scanner visits the 64 words of ``u_req_mem`` in rounds. A word is loaded
+into the open word, a flop copy of its 16 targets and counts, and its pairs
+are served by a 16-bit rotating priority until none needs service. The word
+is then written back if it changed. The scanner stops when a complete round
+finds nothing to serve and no target changed, which is the settled status,
+and starts again at the next target change.
+
+One operation at a time reaches the slot tables. The direct assignments of
+one pair are pipelined, but operations of different pairs, swaps and
+releases never overlap there, so a row is never read while a write of it is
+in flight. Design review R4 is closed by this rule rather than by
+forwarding. The cost is a few cycles at each change of pair.
+
+The busy rows of the current input i and output j are cached in flops. Input
+i is the same for all pairs of a word, so its row is fetched once a word.
+The output row is fetched for each pair and written back before the next
+output row is fetched. Every busy-bit change of i or j is made in the cache.
+A per-port full flag, set when all ``FRAME`` bits of a busy row are set, is
+updated at each write of the row and lets the scanner skip a blocked pair
+without fetching.
+
+Direct assignment
+  The common find-first runs over the AND of the two free rows from a
+  rotating priority and registers a slot s, whose bits are set in both caches
+  at once. The in-view and out-view rows of s are read, the two fields are
+  written, and the rows are written back. Reads take one cycle parity and
+  writes the other, so a pair's run gives one assignment every two cycles.
+
+Path swap
+  When the AND is empty, a is the first slot free at i and b the first free
+  at j. Rows a and b of both views are read into the walker's four caches.
+  The walker starts at output j and visits one vertex a cycle. At each
+  vertex it exchanges that vertex's fields of a and b in its own view's two
+  caches, and the next vertex is the old value of the followed field (a at
+  outputs, b at inputs). The walk ends where the followed field is empty. The
+  new edge (i, j) is written as colour a, and the four rows are written back
+  in two cycles. Input i takes a, output j takes b and the end vertex toggles
+  a and b. The path cannot enter i, which has no edge of colour a, nor j,
+  which has no edge of colour b, so the end vertex's busy row is never a
+  cached row and is updated by a read-modify-write in memory. A path has at
+  most 62 edges.
+
+  The current vertex is held one-hot and replicated for each cache, so the
+  32-way field select is an AND-OR and the write enables come straight from
+  the vertex flops.
+
+Release
+  For a pair above its target, the candidates are the slots busy at both i
+  and j. Their in-view rows are read in turn until field i holds j, and that
+  edge is cleared in both views, both cached rows and the count.
+
+Oversubscription
+  A short pair whose input or output is full is counted as blocked and
+  skipped. The full flags follow the busy rows, so a release at either end
+  makes the pair eligible again in the next round. Design review R6 is closed
+  by this.
+
+Target updates
+  Stream words and register writes to the open word change the flop copy.
+  To any other word they are read-modify-writes of ``u_req_mem``, which never
+  overlap on one word. The open word is written back whole when the scanner
+  leaves it, and it is the only copy of that word that may change meanwhile.
+
+Commit and readout
+------------------
+
+A commit pauses the allocator at the end of its current pair and waits for
+the strobe of slot 0. From that strobe the out-view is copied row by row into
+the live table at full speed, with the readout taking priority on both
+tables. A strobe whose row has not been copied yet is served from the
+out-view, which does not change during the copy. The crossbar therefore sees
+the old frame up to the strobe of slot 0 and the new frame from it, and the
+copy never waits for strobes. A commit that waits can be cancelled.
+
+The readout is three cycles: the strobe flop, the table read, and the
+``xbar_cfg`` flops along the notch edge.
+
+Throughput budget
+-----------------
+
+A direct assignment within a pair's run costs two cycles. Changing pair
+costs the output-row write-back and fetch and the pipeline drain, about
+eight cycles. A swap of L edges costs about 10 + L cycles (two row reads,
+the walk, two write-backs, the end-vertex update).
+
+The bench's workload starts from a random 75% load (192 slots on every
+input and output) and adds 1,024 requests, 32 more on every input and
+output, which ends at 87.5%. Most of the added requests are direct. The
+estimate is then about 1,024 x 10 cycles of allocation, overlapped with the
+stream intake, against a limit of 16,000 cycles. The reference model prints
+the swap count, the mean path length and its own cycle estimate for the
+bench's workload, and the bench measures the real figure.
+
+The direct rate is measured as the difference of two all-direct runs from
+an empty frame, 32 pairs of 4 slots and 32 pairs of 12 slots, divided by the
+difference in slots, so that the per-pair and fixed costs cancel. Both are
+read from the ACTIVE_CYCLES register.
+
+Releases are served one slot at a time, and each release reads candidate
+rows until it finds the pair. At a 75% load a release reads about 70 rows,
+so an update that lowers many pairs takes longer than one that raises them.
+
+Timing plan
+-----------
+
+Every SRAM output is registered before logic, and every SRAM input comes
+from a flop. The free-slot search gets a whole cycle for the AND, the
+256-bit prefix find-first and the encode into a registered slot. The
+walker's hop loop (one-hot vertex flops, AND-OR field select, decode of the
+next vertex back into the one-hot flops) cannot be pipelined and is kept
+within one cycle by the replicated vertex and by placing the four row caches
+together. Clock gates are instantiated on the row caches, the busy caches and
+the open word, with ``scan_en`` on their test enable.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box W by H with the northeast 0.4W by 0.4H
+left to the crossbar neighbour. The macros take about 11,000 um2 (nine
+256x64 of 16.72 by 42.0 um and three 64x256 of 33.25 by 46.8 um). With the
+synthesised cell area, a utilisation of 52% over the L fixes W and H. The
+floorplan script derives them from the netlist.
+
+==========================  ===================================================
+region                      contents
+==========================  ===================================================
+west arm                    ``u_req_mem``, ``u_busy_in``, ``u_busy_out`` in a
+                            column, pins facing east; stream intake, scanner
+                            and search east of them
+south arm                   in-view and out-view macros in one row of R0 and
+                            MY pairs facing shared pin channels; the walker
+                            and the assignment datapath above the row
+south arm under the notch   the live macros in the same row next to the
+                            out-view; the readout between them and the notch
+                            edge, with the ``xbar_cfg`` flops along that edge
+south edge                  register port and its handshake
+==========================  ===================================================
+
+fakeram pins are all on one vertical edge on M4, so the macros stay in R0 or
+MY and face the logic that they talk to. Pins use M4 on the west edge and on
+the vertical notch edge, and M5 on the south edge and on the horizontal notch
+edge. ``xbar_cfg`` is spread over both notch edges near the inner corner, in
+output order.
+
+Layers and power
+----------------
+
+A set-up script derives the seven-layer technology LEF, the extraction
+rules and the router's layer list from the installed kit, without M8, M9, V7
+and V8. Signals and the grid both stop at M7. The grid has M1 and M2 rails,
+M5 straps that also join the macros' M4 supply stripes, M6 straps, and M7
+straps that are the block's supply pins. The grid uses at most 25% of the
+tracks of M6 and of M7. The static IR drop is at most 3% per rail at 2.0 mW
+per 256x64 and 2.5 mW per 64x256.
+
+Test
+----
+
+Full scan with SDFH flops, swapped in after the floorplan and stitched by
+placement into sixteen chains. Chain 15 holds the ``csr_clk`` domain, so no
+chain crosses a clock. The flops of the synchronisers stay out of the
+chains. ``scan_mode`` holds the SRAM chip enables low and bypasses the reset
+synchronisers. A shift simulation flushes every chain. A four-state
+simulation shows no control output unknown after either reset.
+
+Verification
+------------
+
+The reference model (``model/tsa_model.sv``) keeps the targets from the
+stream and register writes, checks the frame read back through the crossbar
+port, and estimates swap counts and cycles for a workload. The self-checking
+testbench (``tb/``) is written from the interface chapter. After every run
+that builds a frame it commits, reads every slot through strobes and checks
+that each row is a partial permutation, that each pair's slot count equals
+its allocated count, and that every pair is at its target unless its input
+or output is full. The runs are listed in the testbench's design file.
