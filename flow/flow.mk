@@ -1,0 +1,128 @@
+DESIGN ?= tsa
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+FLOW_OUT ?= $(BUILD)/flow
+KIT_DIR ?= $(BUILD)/kit
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE ?= constraints/func.sdc
+SYNCHRONISERS ?= tsa_sync tsa_reset_sync
+
+CORE_UTILIZATION ?= 52
+VIEW_CHANNEL ?= 7
+COLUMN_CHANNEL ?= 14
+MACRO_ROWS_HALO ?= 2
+PLACE_DENSITY ?= 0.6
+
+export FLOW_HOME DESIGN THREADS KIT_DIR SDC_FILE
+export FLOW_DIR := flow
+
+STAMPS := $(FLOW_OUT)/stamps
+LOGS := $(FLOW_OUT)/logs
+REPORTS := $(FLOW_OUT)/reports
+
+.PHONY: setup synth floorplan pdn place check_floorplan flow_clean FORCE
+
+# content of an input, rewritten only when the content changes
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+# settings of a stage, rewritten only when one changes
+define stage_settings
+$(STAMPS)/$(1).settings: FORCE
+	@mkdir -p $$(@D)
+	@echo '$(2)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNCHRONISERS)))
+$(eval $(call stage_settings,floorplan,$(CORE_UTILIZATION) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
+$(eval $(call stage_settings,place,$(PLACE_DENSITY)))
+
+KIT_FILES := $(KIT_DIR)/tech_m7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/tracks.tcl $(KIT_DIR)/routing_layers.tcl
+KIT_INPUTS := $(call sums,flow/kit.tcl $(KIT_FILES))
+
+# seven-layer set-up
+setup: $(KIT_DIR)/tech_m7.lef
+
+$(KIT_FILES) &: $(call sums,flow/layers.tcl)
+	@mkdir -p $(LOGS)
+	tclsh flow/layers.tcl > $(LOGS)/0_setup.log
+
+# synthesis
+synth: $(FLOW_OUT)/1_synth.v
+
+$(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth.synchronisers &: $(call sums,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl) $(STAMPS)/synth.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/synth
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS)/synth \
+	SYNTH_SYNCHRONISERS=$(FLOW_OUT)/1_synth.synchronisers SYNCHRONISERS="$(SYNCHRONISERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_STAGES=$(FLOW_OUT)/1_synth.stages \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+SYNTH_LIBS = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+SYNTH_LEFS = $(KIT_DIR)/tech_m7.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef
+
+# floorplan, then scan flops in place of plain ones
+floorplan: $(FLOW_OUT)/2_2_scan.odb
+
+$(FLOW_OUT)/2_1_floorplan.odb: $(call sums,$(FLOW_OUT)/1_synth.v flow/floorplan.tcl $(SDC_FILE)) $(STAMPS)/floorplan.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS)
+	SYNTH_NETLIST=$(FLOW_OUT)/1_synth.v CORE_UTILIZATION=$(CORE_UTILIZATION) VIEW_CHANNEL=$(VIEW_CHANNEL) \
+	COLUMN_CHANNEL=$(COLUMN_CHANNEL) MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) \
+	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_1_floorplan.log; exit 1)
+
+$(FLOW_OUT)/2_2_scan.odb: $(call sums,$(FLOW_OUT)/2_1_floorplan.odb $(FLOW_OUT)/1_synth.synchronisers flow/scan.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/place
+	INPUT_ODB=$(FLOW_OUT)/2_1_floorplan.odb SCAN_STEP=swap SYNTH_SYNCHRONISERS=$(FLOW_OUT)/1_synth.synchronisers \
+	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/scan.tcl > $(LOGS)/2_2_scan.log 2>&1 || (tail -20 $(LOGS)/2_2_scan.log; exit 1)
+
+# power grid
+pdn: $(FLOW_OUT)/3_pdn.odb
+
+$(FLOW_OUT)/3_pdn.odb: $(call sums,$(FLOW_OUT)/2_2_scan.odb flow/pdn.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/place
+	INPUT_ODB=$(FLOW_OUT)/2_2_scan.odb RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; exit 1)
+
+# global placement, scan stitching by location, then repair and detailed placement
+place: $(FLOW_OUT)/4_3_place.odb
+
+$(FLOW_OUT)/4_1_global.odb: $(call sums,$(FLOW_OUT)/3_pdn.odb flow/place.tcl $(SDC_FILE)) $(STAMPS)/place.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/place
+	INPUT_ODB=$(FLOW_OUT)/3_pdn.odb PLACE_STEP=global PLACE_DENSITY=$(PLACE_DENSITY) REPORT_PREFIX=$(REPORTS)/place/4_1_global \
+	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/place.tcl > $(LOGS)/4_1_global.log 2>&1 || (tail -20 $(LOGS)/4_1_global.log; exit 1)
+
+$(FLOW_OUT)/4_2_stitch.odb $(FLOW_OUT)/scan_chains.tsv &: $(call sums,$(FLOW_OUT)/4_1_global.odb $(FLOW_OUT)/1_synth.synchronisers flow/scan.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/place
+	INPUT_ODB=$(FLOW_OUT)/4_1_global.odb SCAN_STEP=stitch SYNTH_SYNCHRONISERS=$(FLOW_OUT)/1_synth.synchronisers \
+	SCAN_CHAINS=$(FLOW_OUT)/scan_chains.tsv RESULT_ODB=$(FLOW_OUT)/4_2_stitch.odb RESULT_DEF=$(FLOW_OUT)/4_2_stitch.def \
+	RESULT_NETLIST=$(FLOW_OUT)/4_2_stitch.v \
+	$(PNR_RUN) flow/scan.tcl > $(LOGS)/4_2_stitch.log 2>&1 || (tail -20 $(LOGS)/4_2_stitch.log; exit 1)
+
+$(FLOW_OUT)/4_3_place.odb: $(call sums,$(FLOW_OUT)/4_2_stitch.odb flow/place.tcl $(SDC_FILE)) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/place
+	INPUT_ODB=$(FLOW_OUT)/4_2_stitch.odb PLACE_STEP=detail REPORT_PREFIX=$(REPORTS)/place/4_3_place \
+	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/place.tcl > $(LOGS)/4_3_place.log 2>&1 || (tail -20 $(LOGS)/4_3_place.log; exit 1)
+
+# floorplan and scan targets on the placed design
+check_floorplan: $(FLOW_OUT)/4_3_place.odb
+	FLOORPLAN_DEF=$(FLOW_OUT)/2_2_scan.def PLACED_DEF=$(FLOW_OUT)/4_3_place.def MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) \
+	$(CHECK_RUN) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	grep "^FAIL\|^floorplan:\|^grid:\|^check_floorplan:\|rror" $(LOGS)/check_floorplan.log; exit $$status
+
+flow_clean:
+	rm -rf $(FLOW_OUT)
