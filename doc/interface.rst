@@ -118,7 +118,8 @@ with ``csr_err`` and, for a read, ``csr_rdata``. Outside that cycle
 ``csr_err`` and ``csr_rdata`` have no meaning. ``csr_req`` may stay high after
 the acknowledge, which starts the next access; the sender changes the
 address and data in the same cycle that it sees ``csr_ack``. An access takes
-about five ``csr_clk`` cycles when the core is free.
+five ``csr_clk`` cycles from idle when the core is free, and back-to-back
+accesses complete every seven cycles.
 
 An access completes with ``csr_err`` set, and has no effect, when:
 
@@ -163,18 +164,22 @@ CONTROL
   ``[2]`` abort: writing 1 cancels a commit that has not started. Reads 0.
 
 STATUS
-  ``[0]`` settled, ``[1]`` init done, ``[2]`` commit waiting for the slot 0
-  strobe, ``[3]`` commit copying.
+  ``[0]`` settled, ``[1]`` init done, ``[2]`` commit waiting, from the
+  accepted request until the slot 0 strobe that starts the copy, ``[3]``
+  commit copying.
 
 BLOCKED
   The number of pairs that were short of their target but skipped because
   their input or output had no free slot, counted over the last complete
-  scanner round.
+  scanner round, in ``[10:0]``.
 
 DIRECT_COUNT to ACTIVE_CYCLES
-  32-bit counters that wrap. A write of any value clears the counter.
-  ACTIVE_CYCLES counts core cycles in which the allocator is enabled and not
-  settled.
+  32-bit counters that wrap. A write of any value clears the counter, and an
+  event in the same cycle as the clear is lost. ACTIVE_CYCLES counts core
+  cycles in which CONTROL enable is 1 and STATUS settled is 0.
+
+A write to STATUS, BLOCKED or INFO completes without error and has no
+effect.
 
 INFO
   ``FRAME`` in ``[8:0]``.
@@ -224,7 +229,11 @@ served from the frame under construction, which does not change during the
 copy. The allocator then resumes.
 
 A commit that waits can be cancelled by CONTROL bit 2, and the allocator
-resumes. A commit request while a commit waits or copies is ignored.
+resumes. An abort in the same cycle as the starting strobe is too late, and
+the copy runs. A CONTROL write with both bits set requests nothing and
+cancels a waiting commit. A commit request while a commit waits or copies is
+ignored. Slot 0 strobes that come before the allocator has stopped show the
+old frame.
 
 Software is expected to wait for the settled status before a commit. A
 commit publishes the frame as it stands, including an update that is still
