@@ -156,7 +156,11 @@ The output row is fetched for each pair and written back before the next
 output row is fetched. Every busy-bit change of i or j is made in the cache.
 A per-port full flag, set when all ``FRAME`` bits of a busy row are set, is
 updated at each write of the row and lets the scanner skip a blocked pair
-without fetching.
+without fetching. Every change of a cached row is written to memory in the
+next cycle, so a cached row is never fetched again. The end-vertex toggle of
+a swap goes through a second 256-bit write register for each busy memory,
+because write data must come straight from flops while the caches keep the
+rows of i and j.
 
 Direct assignment
   The common find-first runs over the AND of the two free rows from a
@@ -185,14 +189,22 @@ Path swap
 
 Release
   For a pair above its target, the candidates are the slots busy at both i
-  and j. Their in-view rows are read in turn until field i holds j, and that
-  edge is cleared in both views, both cached rows and the count.
+  and j. Their in-view rows are read in turn, one every two cycles, until
+  field i holds j, and that edge is cleared in both views, both cached rows
+  and the count.
 
 Oversubscription
   A short pair whose input or output is full is counted as blocked and
   skipped. The full flags follow the busy rows, so a release at either end
   makes the pair eligible again in the next round. Design review R6 is closed
   by this.
+
+Rounds
+  A round covers words 0 to 63 from word 0. A settled scanner writes back its
+  last word and holds no open word until a target changes or enable is
+  toggled, and then starts again at word 0. A waiting stream word clears
+  settled, and a register read does not. When enable falls, a direct run or
+  a release stops at once and a swap that has started finishes.
 
 Target updates
   Stream words and register writes to the open word change the flop copy.
@@ -204,7 +216,9 @@ Commit and readout
 ------------------
 
 A commit pauses the allocator at the end of its current pair and waits for
-the strobe of slot 0. From that strobe the out-view is copied row by row into
+the strobe of slot 0. While paused, the allocator leaves the slot tables and
+busy maps alone but still takes stream words and register accesses into
+``u_req_mem``, so the stream is not stopped by a commit. From that strobe the out-view is copied row by row into
 the live table at full speed, with the readout taking priority on both
 tables. A strobe whose row has not been copied yet is served from the
 out-view, which does not change during the copy. The crossbar therefore sees
