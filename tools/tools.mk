@@ -9,3 +9,12 @@ PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # checks of the placed design, in the open OpenROAD, which reads the DEF
 CHECK_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# checks beside the sign-off command, with at most four threads
+CHECK_THREADS ?= 4
+# simulation in four states, the bench's top module following
+CHECK_SIM_RUN = poppy sim --threads $(CHECK_THREADS) --top
+# netlist simulation with the kit's cell models, their specify blocks left out
+CHECK_NETLIST_SIM_RUN = poppy sim -nospecify --threads $(CHECK_THREADS) --top
+# checks of the layout in the open OpenROAD
+OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
