@@ -1,0 +1,58 @@
+TB_OUT ?= build/tb
+TB_JOBS ?= 4
+TB_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+
+TB_DESIGN_LIST = python3 -c 'import json, sys; design = json.load(open("design.json")); print("\n".join(eval(sys.argv[1])))'
+TB_RTL = $(shell $(TB_DESIGN_LIST) 'design["files"]')
+TB_FILES = $(shell $(TB_DESIGN_LIST) 'design["bench"]["files"]')
+TB_MACROS = $(TB_OUT)/fakeram_256x64.v macros/fakeram7_64x256.sv macros/ICGx1_ASAP7_75t_L.sv
+TB_PROGRAM = $(TB_OUT)/obj/bench
+
+.PHONY: bench bench-build bench-four-state
+
+# the kit's model ORs each write into the old word, so a copy with plain writes is simulated
+$(TB_OUT)/fakeram_256x64.v: $(TB_FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	mkdir -p $(TB_OUT)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+	grep -q '<= wd_in;' $@
+
+$(TB_PROGRAM): $(TB_RTL) $(TB_FILES) $(TB_MACROS) design.json
+	mkdir -p $(TB_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TIMESCALEMOD \
+	  --x-initial unique --x-assign unique \
+	  --top-module tsa_tb --Mdir $(TB_OUT)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  $(TB_MACROS) $(TB_RTL) $(TB_FILES) > $(TB_OUT)/build.log 2>&1 || (tail -20 $(TB_OUT)/build.log; exit 1)
+
+bench-build: $(TB_PROGRAM)
+
+# every run of design.json, each judged by its last line
+bench: $(TB_PROGRAM)
+	@$(TB_DESIGN_LIST) 'design["bench"]["plusargs"]' > $(TB_OUT)/runs.txt
+	@failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | tr -d '+' | tr ' =' '_-'); \
+	  start=$$(date +%s.%N); \
+	  $(TB_PROGRAM) +verilator+seed+1 $$arguments +period_ns=1.176 > $(TB_OUT)/run.$$name.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(grep -v '^- \|^FIGURE \|^SIGNOFF \|^$$' $(TB_OUT)/run.$$name.log | tail -1); \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|%Fatal\|BENCH FAIL' $(TB_OUT)/run.$$name.log; then \
+	    echo "FAIL $$arguments ($$seconds s): $$verdict"; failed=1; \
+	  else \
+	    echo "pass $$arguments ($$seconds s)"; \
+	  fi; \
+	  grep '^FIGURE ' $(TB_OUT)/run.$$name.log | sed 's/^/  /'; \
+	done < $(TB_OUT)/runs.txt; \
+	exit $$failed
+
+# the reset run in the four-state simulator, whose command line the tool layer gives
+TB_FOUR_STATE_RUN ?= $(CHECK_SIM_RUN)
+
+bench-four-state: $(TB_MACROS)
+	@test -n "$(TB_FOUR_STATE_RUN)" || (echo "no four-state simulator command is set"; exit 1)
+	$(TB_FOUR_STATE_RUN) tsa_tb $(TB_MACROS) $(TB_RTL) $(TB_FILES) +test=resets +seed=1 +period_ns=1.176 > $(TB_OUT)/four_state.log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep '^BENCH ' $(TB_OUT)/four_state.log | tail -1); \
+	  echo "$$verdict"; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(TB_OUT)/four_state.log

@@ -1,0 +1,1757 @@
+module tsa_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tsa_model_pkg::*;
+
+  localparam real CSR_PERIOD_NS = 8.0;
+  localparam real CSR_DRIVE_NS = 1.0;
+  localparam int LATENCY_LIMIT = 5;
+
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h400;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h401;
+  localparam logic [11:0] ADDRESS_BLOCKED = 12'h402;
+  localparam logic [11:0] ADDRESS_DIRECT_COUNT = 12'h403;
+  localparam logic [11:0] ADDRESS_SWAP_COUNT = 12'h404;
+  localparam logic [11:0] ADDRESS_HOP_COUNT = 12'h405;
+  localparam logic [11:0] ADDRESS_WALK_CYCLES = 12'h406;
+  localparam logic [11:0] ADDRESS_RELEASE_COUNT = 12'h407;
+  localparam logic [11:0] ADDRESS_ACTIVE_CYCLES = 12'h408;
+  localparam logic [11:0] ADDRESS_INFO = 12'h409;
+
+  localparam int CSR_OK = 0;
+  localparam int CSR_ERROR = 1;
+  localparam int CSR_DROPPED = 2;
+  localparam int CSR_TIMEOUT = 3;
+
+  localparam int STATUS_SETTLED = 0;
+  localparam int STATUS_INIT_DONE = 1;
+  localparam int STATUS_COMMIT_WAITING = 2;
+  localparam int STATUS_COMMIT_COPYING = 3;
+
+  // ports
+  // The resets start high and fall at time 0, so that the synchronisers see an edge.
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic csr_clk = 1'b0;
+  logic csr_rst_n = 1'b1;
+  logic xbar_strobe = 1'b0;
+  logic [7:0] xbar_slot = '0;
+  logic [191:0] xbar_cfg;
+  logic xbar_cfg_valid;
+  logic dmd_valid = 1'b0;
+  logic [31:0] dmd_data = '0;
+  logic dmd_ready;
+  logic csr_req = 1'b0;
+  logic csr_we = 1'b0;
+  logic [11:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic csr_err;
+  logic [31:0] csr_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  tsa dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .csr_clk(csr_clk),
+    .csr_rst_n(csr_rst_n),
+    .xbar_strobe(xbar_strobe),
+    .xbar_slot(xbar_slot),
+    .xbar_cfg(xbar_cfg),
+    .xbar_cfg_valid(xbar_cfg_valid),
+    .dmd_valid(dmd_valid),
+    .dmd_data(dmd_data),
+    .dmd_ready(dmd_ready),
+    .csr_req(csr_req),
+    .csr_we(csr_we),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_err(csr_err),
+    .csr_rdata(csr_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.176;
+  real drive_ns = 0.2;
+  real watchdog_ns = 1.0e6;
+  int errors = 0;
+
+  random_source rng;
+  target_model targets;
+  colouring_model estimator;
+
+  // core side state
+  longint cycle = 0;
+  bit stream_taken = 0;
+  longint words_taken = 0;
+  longint first_take_cycle = -1;
+  int core_resets = 0;
+  bit core_quiet = 1;
+  longint quiet_from = 0;
+  longint released_at = -1;
+  bit control_enable = 0;
+
+  // stream sender
+  logic [31:0] stream_queue[$];
+  int stream_gap_percent = 0;
+  bit stream_garbage = 1;
+
+  // register port
+  longint csr_cycle = 0;
+  bit csr_ack_seen = 0;
+  bit csr_err_seen = 0;
+  logic [31:0] csr_rdata_seen = '0;
+  int csr_resets = 0;
+  realtime csr_aligned_at = -1.0;
+  longint csr_start_cycle = 0;
+
+  // readout
+  typedef struct {
+    longint sampled;
+    int slot;
+    int pass;
+    bit optional;
+  } strobe_t;
+
+  strobe_t strobes_pending[$];
+  bit strobe_run = 0;
+  bit skip_slot[FRAME];
+  int strobe_next = 0;
+  int strobe_pass = 0;
+  int strobe_gap = 8;
+  longint last_strobe_edge = -100;
+  int latency_max = 0;
+  longint rows_seen = 0;
+  logic [191:0] last_cfg = '0;
+  frame_view pass_frames[4];
+  int pass_number[4];
+
+  // loop counts of the tests
+  int reset_kinds = 3;
+  int access_kinds = 2;
+  int stream_words = 2500;
+  int register_writes = 300;
+  int open_word_updates = 1200;
+  int block_count = 4;
+  int full_blocks = 2;
+  int path_scenarios = 3;
+  int port_reset_offsets = 7;
+  int core_reset_steps = 24;
+
+  // traffic
+  bit traffic_on = 0;
+  int traffic_input_limit = 160;
+  int traffic_pairs[$];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.3f ns, core cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_ns = period_ns * 0.2;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    random_source phase_source;
+    int phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    phase_source = new(longint'(phase_seed) * 7919 + 17);
+    #(0.3 + 7.4 * phase_source.fraction());
+    forever #(CSR_PERIOD_NS / 2.0) csr_clk = ~csr_clk;
+  end
+
+  initial begin
+    forever begin
+      #10000.0;
+      if ($realtime >= watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  // core side monitor
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    stream_taken = 1'b0;
+
+    // stream
+    if (!rst_n && dmd_ready) fail("dmd_ready is high while rst_n is asserted");
+    if (rst_n && released_at >= 0 && cycle - released_at < FRAME && dmd_ready)
+      fail($sformatf("dmd_ready rose %0d cycles after rst_n was released, before an init sweep of %0d cycles could end", cycle - released_at, FRAME));
+    if (dmd_valid && dmd_ready && rst_n) begin
+      stream_taken = 1'b1;
+      targets.apply_word(dmd_data, cycle);
+      words_taken++;
+      if (first_take_cycle < 0) first_take_cycle = cycle;
+    end
+
+    // reset and init window
+    if (!rst_n) begin
+      if (!core_quiet) quiet_from = cycle;
+      core_quiet = 1'b1;
+      released_at = -1;
+    end else begin
+      if (released_at < 0 && core_quiet) released_at = cycle;
+      if (dmd_ready) core_quiet = 1'b0;
+    end
+    if (core_quiet && cycle > 2 && cycle - quiet_from >= 2) begin
+      if (xbar_cfg_valid !== 1'b0) fail("xbar_cfg_valid is high during core reset or init");
+      if (xbar_cfg !== '0) fail("xbar_cfg is not 0 during core reset or init");
+    end
+
+    // readout
+    readout_edge();
+  end
+
+  function automatic void readout_edge();
+    strobe_t entry;
+    int latency;
+    int index;
+    string fault;
+    if (xbar_strobe === 1'b1) begin
+      if (cycle - last_strobe_edge < 4) fail("bench sent strobes closer than four cycles");
+      last_strobe_edge = cycle;
+      entry.sampled = cycle;
+      entry.slot = int'(xbar_slot);
+      entry.pass = strobe_pass;
+      entry.optional = core_quiet || !rst_n;
+      strobes_pending.push_back(entry);
+    end
+    if (xbar_cfg_valid === 1'b1 && !core_quiet) begin
+      while (strobes_pending.size() > 0 && strobes_pending[0].optional && cycle - 1 - strobes_pending[0].sampled > LATENCY_LIMIT)
+        void'(strobes_pending.pop_front());
+      if (strobes_pending.size() == 0) begin
+        fail("xbar_cfg_valid without a strobe");
+      end else begin
+        entry = strobes_pending.pop_front();
+        latency = int'(cycle - 1 - entry.sampled);
+        if (latency < 1 || latency > LATENCY_LIMIT)
+          fail($sformatf("row of slot %0d loaded %0d edges after its strobe", entry.slot, latency));
+        if (latency > latency_max) latency_max = latency;
+        fault = row_fault(xbar_cfg);
+        if (fault != "") fail($sformatf("row of slot %0d: %s", entry.slot, fault));
+        index = entry.pass % 4;
+        if (pass_number[index] != entry.pass) begin
+          pass_number[index] = entry.pass;
+          for (int s = 0; s < slot_count; s++) pass_frames[index].present[s] = 0;
+        end
+        pass_frames[index].rows[entry.slot] = xbar_cfg;
+        pass_frames[index].present[entry.slot] = 1;
+        rows_seen++;
+      end
+    end else if (!core_quiet && rst_n && xbar_cfg !== last_cfg && cycle > 4) begin
+      fail("xbar_cfg changed without xbar_cfg_valid");
+    end
+    while (strobes_pending.size() > 0 && cycle - 1 - strobes_pending[0].sampled > LATENCY_LIMIT) begin
+      if (!strobes_pending[0].optional) fail($sformatf("no row for the strobe of slot %0d", strobes_pending[0].slot));
+      void'(strobes_pending.pop_front());
+    end
+    last_cfg = xbar_cfg;
+  endfunction
+
+  // register port monitor
+  always @(posedge csr_clk) begin
+    csr_cycle = csr_cycle + 1;
+    csr_ack_seen = (csr_ack === 1'b1);
+    if (csr_ack_seen) begin
+      csr_err_seen = csr_err;
+      csr_rdata_seen = csr_rdata;
+      if (!csr_req) fail("csr_ack without a request");
+    end
+    if (!csr_rst_n && csr_ack === 1'b1) fail("csr_ack is high while csr_rst_n is asserted");
+  end
+
+  // stream sender
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      if (stream_taken) void'(stream_queue.pop_front());
+      if (dmd_valid && !stream_taken) continue;
+      if (stream_queue.size() > 0 && rng.below(100) >= stream_gap_percent) begin
+        dmd_valid = 1'b1;
+        dmd_data = stream_queue[0];
+      end else begin
+        dmd_valid = 1'b0;
+        dmd_data = 32'(rng.next());
+      end
+    end
+  end
+
+  // strobe sender
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      if (xbar_strobe) begin
+        xbar_strobe = 1'b0;
+        strobe_gap = 1;
+        continue;
+      end
+      strobe_gap++;
+      if (strobe_run && strobe_gap >= 4) begin
+        while (skip_slot[strobe_next] && strobe_next != 0) strobe_next = (strobe_next + 1) % FRAME;
+        if (strobe_next == 0) strobe_pass++;
+        xbar_slot = 8'(strobe_next);
+        xbar_strobe = 1'b1;
+        strobe_next = (strobe_next + 1) % FRAME;
+      end else begin
+        xbar_slot = 8'(rng.next());
+      end
+    end
+  end
+
+  // background stream traffic
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(drive_ns);
+      if (traffic_on && stream_queue.size() < 6) traffic_word();
+    end
+  end
+
+  function automatic void traffic_word();
+    int i;
+    int j;
+    int op;
+    int value;
+    int pair;
+    if (traffic_pairs.size() > 0) begin
+      pair = traffic_pairs[rng.below(traffic_pairs.size())];
+      i = pair / PORTS;
+      j = pair % PORTS;
+    end else begin
+      i = rng.below(PORTS);
+      j = rng.below(PORTS);
+    end
+    value = rng.between(1, 4);
+    if (targets.highest(i, j) > 8 || targets.input_sum(i) + value > traffic_input_limit || targets.output_sum(j) + value > traffic_input_limit)
+      op = OP_SUBTRACT;
+    else
+      op = (rng.below(3) == 0) ? OP_SUBTRACT : OP_ADD;
+    if (rng.below(20) == 0) op = OP_NOP;
+    send_op(op, i, j, value);
+  endfunction
+
+  function automatic void send_word(logic [31:0] word);
+    logic [31:0] noise;
+    noise = 32'(rng.next());
+    if (stream_garbage) begin
+      word[29] = noise[29];
+      word[23:21] = noise[23:21];
+      word[15:8] = noise[15:8];
+    end
+    stream_queue.push_back(word);
+  endfunction
+
+  function automatic void send_op(int op, int i, int j, int value);
+    send_word(demand_word(op, i, j, value));
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk);
+    #(drive_ns);
+  endtask
+
+  task automatic align_csr();
+    @(posedge csr_clk);
+    #(CSR_DRIVE_NS);
+    csr_aligned_at = $realtime;
+  endtask
+
+  // reset at a random point of one register port cycle
+  task automatic reset_in_cycle(int kind, int offset);
+    #(offset * CSR_PERIOD_NS + 0.2 + 6.6 * rng.fraction());
+    if (kind == 1) begin
+      core_reset_pulse();
+    end else if (kind == 0) begin
+      assert_csr_reset();
+      #(4.0 * CSR_PERIOD_NS - 0.01);
+      csr_rst_n = 1'b1;
+    end else begin
+      assert_core_reset();
+      assert_csr_reset();
+      #(4.0 * CSR_PERIOD_NS - 0.02);
+      rst_n = 1'b1;
+      csr_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic wait_stream_idle();
+    int waited;
+    waited = 0;
+    while (stream_queue.size() > 0 || dmd_valid) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 200000) begin
+        fail("stream words not taken");
+        return;
+      end
+    end
+  endtask
+
+  // One process drives every register access, so that Verilator compiles the access once and not
+  // at every call.
+  class csr_request;
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    int outcome;
+    longint start_cycle;
+  endclass
+
+  csr_request csr_requests[$];
+  longint csr_issued = 0;
+  longint csr_completed = 0;
+
+  task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output int outcome);
+    csr_request request;
+    longint serial;
+    request = new();
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    csr_requests.push_back(request);
+    csr_issued++;
+    serial = csr_issued;
+    wait (csr_completed >= serial);
+    read_data = request.read_data;
+    outcome = request.outcome;
+  endtask
+
+  initial begin
+    csr_request request;
+    int start_resets;
+    int start_core_resets;
+    int waited;
+    int value_at_start;
+    int i;
+    int j;
+    forever begin
+      wait (csr_requests.size() > 0);
+      request = csr_requests.pop_front();
+      i = int'(request.address) / PORTS;
+      j = int'(request.address) % PORTS;
+      while (!csr_rst_n) #(1.0);
+      if ($realtime != csr_aligned_at) begin
+        @(posedge csr_clk);
+        #(CSR_DRIVE_NS);
+      end
+      csr_req = 1'b1;
+      csr_we = request.write;
+      csr_addr = request.address;
+      csr_wdata = request.data;
+      csr_start_cycle = cycle;
+      request.start_cycle = cycle;
+      start_resets = csr_resets;
+      start_core_resets = core_resets;
+      value_at_start = (request.address < 12'h400) ? targets.current(i, j) : 0;
+      request.read_data = '0;
+      waited = 0;
+      forever begin
+        @(posedge csr_clk);
+        #(CSR_DRIVE_NS);
+        csr_aligned_at = $realtime;
+        if (csr_ack_seen && csr_resets == start_resets) begin
+          csr_req = 1'b0;
+          request.outcome = csr_err_seen ? CSR_ERROR : CSR_OK;
+          request.read_data = csr_rdata_seen;
+          break;
+        end
+        if (csr_resets != start_resets) begin
+          csr_req = 1'b0;
+          request.outcome = CSR_DROPPED;
+          break;
+        end
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("register access to 0x%03h not acknowledged", request.address));
+          csr_req = 1'b0;
+          request.outcome = CSR_TIMEOUT;
+          break;
+        end
+      end
+
+      // effect on the targets
+      if (request.address < 12'h400 && core_resets != start_core_resets) begin
+        if (request.outcome == CSR_OK && !request.write && request.read_data[7:0] != 8'(value_at_start))
+          fail($sformatf("read of pair (%0d,%0d) across a core reset returned target %0d without csr_err, not %0d", i, j, request.read_data[7:0], value_at_start));
+      end else if (request.address < 12'h400 && request.write) begin
+        if (request.outcome == CSR_OK) targets.apply_write(i, j, int'(request.data[7:0]), request.start_cycle, cycle);
+        else if (request.outcome == CSR_DROPPED) targets.maybe_write(i, j, int'(request.data[7:0]), request.start_cycle, cycle);
+      end
+      if (request.write && request.address == ADDRESS_CONTROL && request.outcome == CSR_OK && core_resets == start_core_resets) control_enable = request.data[0];
+      csr_completed++;
+    end
+  end
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    int outcome;
+    csr_access(1'b1, address, data, ignored, outcome);
+    if (outcome != CSR_OK) fail($sformatf("write of 0x%08h to 0x%03h ended with outcome %0d", data, address, outcome));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    int outcome;
+    csr_access(1'b0, address, '0, data, outcome);
+    if (outcome != CSR_OK) fail($sformatf("read of 0x%03h ended with outcome %0d", address, outcome));
+  endtask
+
+  task automatic write_pair(int i, int j, int value);
+    write_register(12'(i * PORTS + j), 32'(value));
+  endtask
+
+  task automatic read_pair(input int i, input int j, output int target, output int allocated);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    read_register(12'(i * PORTS + j), data);
+    target = int'(data[7:0]);
+    allocated = int'(data[15:8]);
+    if (data[31:16] != 0) fail($sformatf("pair (%0d,%0d) reads reserved bits 0x%04h", i, j, data[31:16]));
+    if (!targets.read_matches(i, j, target, start))
+      fail($sformatf("pair (%0d,%0d) reads target %0d, the model allows %p", i, j, target, targets.possible[i][j]));
+    else if (!targets.certain(i, j) && targets.is_possible(i, j, target) && stream_queue.size() == 0 && !dmd_valid)
+      targets.settle_on(i, j, target, cycle);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDRESS_STATUS, status);
+  endtask
+
+  task automatic set_enable(bit on);
+    write_register(ADDRESS_CONTROL, {31'd0, on});
+  endtask
+
+  task automatic clear_counters();
+    for (logic [11:0] address = ADDRESS_DIRECT_COUNT; address <= ADDRESS_ACTIVE_CYCLES; address++) write_register(address, 32'hffff_ffff);
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] data;
+    read_register(address, data);
+    value = longint'(data);
+  endtask
+
+  // poll until settled
+  task automatic wait_settled(input longint limit, output longint settled_cycle);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    settled_cycle = -1;
+    forever begin
+      read_status(status);
+      if (status[STATUS_SETTLED]) begin
+        settled_cycle = cycle;
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("allocator not settled after %0d cycles (STATUS 0x%0h)", cycle - start, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(longint limit);
+    longint ignored;
+    wait_stream_idle();
+    wait_settled(limit, ignored);
+  endtask
+
+  // resets
+  task automatic start_up();
+    int refused;
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    csr_req = 1'b0;
+    #(10 * CSR_PERIOD_NS + 3.0 * rng.fraction());
+    rst_n = 1'b1;
+    #(2.0 * rng.fraction());
+    csr_rst_n = 1'b1;
+    wait_init_done(refused);
+  endtask
+
+  // poll until the core answers
+  task automatic wait_init_done(output int refused);
+    logic [31:0] status;
+    int outcome;
+    refused = 0;
+    forever begin
+      csr_access(1'b0, ADDRESS_STATUS, '0, status, outcome);
+      if (outcome == CSR_OK) break;
+      if (outcome != CSR_ERROR) return;
+      refused++;
+      if (refused > 400) begin
+        fail("the core never left init");
+        return;
+      end
+    end
+    if (!status[STATUS_INIT_DONE]) fail($sformatf("STATUS 0x%0h answered without init done", status));
+    if (status[STATUS_SETTLED] || status[STATUS_COMMIT_WAITING] || status[STATUS_COMMIT_COPYING]) fail($sformatf("STATUS 0x%0h after init", status));
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_resets++;
+    foreach (strobes_pending[k]) strobes_pending[k].optional = 1;
+    targets.clear(cycle);
+    control_enable = 0;
+    #(0.01);
+    if (dmd_ready !== 1'b0) fail("dmd_ready did not fall when rst_n was asserted");
+  endtask
+
+  task automatic assert_csr_reset();
+    csr_rst_n = 1'b0;
+    csr_req = 1'b0;
+    csr_resets++;
+    #(0.01);
+    if (csr_ack !== 1'b0) fail("csr_ack did not fall when csr_rst_n was asserted");
+  endtask
+
+  task automatic core_reset_pulse();
+    assert_core_reset();
+    #(4.0 * period_ns - 0.01);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic restart_core();
+    int ignored;
+    @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * rng.fraction()));
+    core_reset_pulse();
+    wait_init_done(ignored);
+  endtask
+
+  // readout
+  task automatic read_live_frame(frame_view frame);
+    int pass;
+    int index;
+    if (!strobe_run) fail("a frame read needs strobes running");
+    pass = strobe_pass + 1;
+    while (strobe_pass <= pass) core_cycles(1);
+    core_cycles(LATENCY_LIMIT + 2);
+    index = pass % 4;
+    if (pass_number[index] != pass) begin
+      fail($sformatf("no rows recorded for pass %0d", pass));
+      return;
+    end
+    frame.copy_from(pass_frames[index]);
+    for (int s = 0; s < slot_count; s++) begin
+      if (!skip_slot[s] && !frame.present[s]) fail($sformatf("slot %0d missing from pass %0d", s, pass));
+    end
+  endtask
+
+  task automatic commit_and_wait();
+    logic [31:0] status;
+    longint start;
+    write_register(ADDRESS_CONTROL, {29'd0, 1'b0, 1'b1, control_enable});
+    start = cycle;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_COMMIT_WAITING] && !status[STATUS_COMMIT_COPYING]) break;
+      if (cycle - start > 8 * FRAME * 4) begin
+        fail($sformatf("commit not finished after %0d cycles (STATUS 0x%0h)", cycle - start, status));
+        break;
+      end
+    end
+  endtask
+
+  // pair register against the frame
+  task automatic check_pair(input string label, input frame_view live, input int i, input int j);
+    int target;
+    int allocated;
+    read_pair(i, j, target, allocated);
+    if (live.count[i][j] != allocated)
+      fail($sformatf("%s: pair (%0d,%0d) has %0d slots in the frame, PAIR says %0d", label, i, j, live.count[i][j], allocated));
+  endtask
+
+  // commit and full check
+  task automatic check_frame(input string label, input bit all_pairs, output int short_pairs);
+    frame_view live;
+    int faults;
+    int target;
+    int used;
+    int sampled_input;
+    bit oversubscribed;
+    longint blocked;
+    short_pairs = 0;
+    live = new();
+    settle(400000);
+    commit_and_wait();
+    read_live_frame(live);
+    faults = live.tally(label);
+    if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
+
+    // pair registers
+    for (int p = 0; p < pair_count; p++) begin
+      if (!targets.certain(p / PORTS, p % PORTS)) check_pair(label, live, p / PORTS, p % PORTS);
+    end
+    if (all_pairs) begin
+      for (int p = 0; p < pair_count; p++) check_pair(label, live, p / PORTS, p % PORTS);
+    end else begin
+      sampled_input = rng.below(PORTS);
+      for (int j = 0; j < port_count; j++) check_pair(label, live, sampled_input, j);
+      for (int n = 0; n < port_count; n++) check_pair(label, live, rng.below(PORTS), rng.below(PORTS));
+    end
+
+    // slots against targets
+    oversubscribed = targets.oversubscribed();
+    for (int p = 0; p < pair_count; p++) begin
+      target = targets.current(p / PORTS, p % PORTS);
+      used = live.count[p / PORTS][p % PORTS];
+      if (used > target) fail($sformatf("%s: pair (%0d,%0d) has %0d slots over target %0d", label, p / PORTS, p % PORTS, used, target));
+      if (!oversubscribed && used != target) fail($sformatf("%s: pair (%0d,%0d) has %0d slots, target %0d", label, p / PORTS, p % PORTS, used, target));
+      if (used < target) begin
+        short_pairs++;
+        if (live.input_load[p / PORTS] < FRAME && live.output_load[p % PORTS] < FRAME)
+          fail($sformatf("%s: pair (%0d,%0d) short (%0d of %0d) with free slots at input (%0d used) and output (%0d used)",
+                         label, p / PORTS, p % PORTS, used, target, live.input_load[p / PORTS], live.output_load[p % PORTS]));
+      end
+    end
+    read_counter(ADDRESS_BLOCKED, blocked);
+    if (blocked != longint'(short_pairs)) fail($sformatf("%s: BLOCKED reads %0d with %0d short pairs", label, blocked, short_pairs));
+    if (all_pairs) note($sformatf("%s: frame checked, %0d slots used, %0d short pairs, every pair register read", label, live.input_load.sum(), short_pairs));
+    else note($sformatf("%s: frame checked, %0d slots used, %0d short pairs, a sample of pair registers read", label, live.input_load.sum(), short_pairs));
+  endtask
+
+  // commit and slot counts
+  task automatic check_frame_counts(input string label, input frame_view live);
+    int faults;
+    settle(400000);
+    commit_and_wait();
+    read_live_frame(live);
+    faults = live.tally(label);
+    if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
+    for (int p = 0; p < pair_count; p++) begin
+      if (live.count[p / PORTS][p % PORTS] != targets.current(p / PORTS, p % PORTS))
+        fail($sformatf("%s: pair (%0d,%0d) has %0d slots in the frame, target %0d", label, p / PORTS, p % PORTS, live.count[p / PORTS][p % PORTS], targets.current(p / PORTS, p % PORTS)));
+    end
+  endtask
+
+  task automatic read_all_targets(string label);
+    int target;
+    int allocated;
+    for (int i = 0; i < port_count; i++) begin
+      for (int j = 0; j < port_count; j++) begin
+        read_pair(i, j, target, allocated);
+      end
+    end
+    note($sformatf("%s: all targets read back", label));
+  endtask
+
+  // loads
+  task automatic add_permutations(int count, bit skip_input, int skipped_input, ref int matrix[PORTS][PORTS]);
+    int order[PORTS];
+    repeat (count) begin
+      rng.permutation(order);
+      for (int i = 0; i < port_count; i++) if (!(skip_input && i == skipped_input)) matrix[i][order[i]]++;
+    end
+  endtask
+
+  task automatic send_matrix(int op, ref int matrix[PORTS][PORTS]);
+    int pairs[$];
+    int k;
+    int swap_value;
+    for (int p = 0; p < pair_count; p++) if (matrix[p / PORTS][p % PORTS] > 0) pairs.push_back(p);
+    for (int n = pairs.size() - 1; n > 0; n--) begin
+      k = rng.below(n + 1);
+      swap_value = pairs[n];
+      pairs[n] = pairs[k];
+      pairs[k] = swap_value;
+    end
+    foreach (pairs[n]) send_op(op, pairs[n] / PORTS, pairs[n] % PORTS, matrix[pairs[n] / PORTS][pairs[n] % PORTS]);
+  endtask
+
+  function automatic void clear_matrix(ref int matrix[PORTS][PORTS]);
+    for (int i = 0; i < port_count; i++) for (int j = 0; j < port_count; j++) matrix[i][j] = 0;
+  endfunction
+
+  // workload
+  task automatic measure_direct(input int per_pair, output longint active);
+    longint direct;
+    longint swaps;
+    longint ignored;
+    restart_core();
+    for (int k = 0; k < port_count; k++) send_op(OP_SET, k, k, per_pair);
+    wait_stream_idle();
+    core_cycles(64);
+    clear_counters();
+    set_enable(1);
+    wait_settled(100000, ignored);
+    read_counter(ADDRESS_ACTIVE_CYCLES, active);
+    read_counter(ADDRESS_SWAP_COUNT, swaps);
+    read_counter(ADDRESS_DIRECT_COUNT, direct);
+    if (swaps != 0) fail($sformatf("direct burst of %0d slots took %0d swaps", PORTS * per_pair, swaps));
+    if (direct != longint'(PORTS * per_pair)) fail($sformatf("direct burst of %0d slots counted %0d direct assignments", PORTS * per_pair, direct));
+    note($sformatf("direct burst of %0d slots: %0d active cycles", PORTS * per_pair, active));
+  endtask
+
+  task automatic test_workload();
+    int load[PORTS][PORTS];
+    int update[PORTS][PORTS];
+    int order[PORTS];
+    longint active_small;
+    longint active_large;
+    longint settled_cycle;
+    longint counters[6];
+    int short_pairs;
+    real direct_rate;
+
+    strobe_run = 1;
+
+    // direct rate from an empty frame
+    measure_direct(4, active_small);
+    measure_direct(12, active_large);
+    direct_rate = real'(active_large - active_small) / real'(PORTS * 8);
+
+    // 75% load
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(192, 0, 0, load);
+    send_matrix(OP_SET, load);
+    check_frame("load", 0, short_pairs);
+
+    // update of 1,024 requests
+    clear_counters();
+    clear_matrix(update);
+    repeat (32) begin
+      rng.permutation(order);
+      for (int i = 0; i < port_count; i++) begin
+        update[i][order[i]]++;
+        send_op(OP_ADD, i, order[i], 1);
+      end
+    end
+    first_take_cycle = -1;
+    wait_stream_idle();
+    wait_settled(200000, settled_cycle);
+    $display("FIGURE update_cycles %0d", settled_cycle - first_take_cycle);
+    read_counter(ADDRESS_DIRECT_COUNT, counters[0]);
+    read_counter(ADDRESS_SWAP_COUNT, counters[1]);
+    read_counter(ADDRESS_HOP_COUNT, counters[2]);
+    read_counter(ADDRESS_WALK_CYCLES, counters[3]);
+    read_counter(ADDRESS_RELEASE_COUNT, counters[4]);
+    read_counter(ADDRESS_ACTIVE_CYCLES, counters[5]);
+    note($sformatf("update counters: direct %0d, swaps %0d, hops %0d, walk cycles %0d, releases %0d, active cycles %0d",
+                   counters[0], counters[1], counters[2], counters[3], counters[4], counters[5]));
+    if (counters[0] + counters[1] != 1024) fail($sformatf("update of 1024 slots counted %0d direct and %0d swaps", counters[0], counters[1]));
+    if (counters[4] != 0) fail($sformatf("update released %0d slots", counters[4]));
+    check_frame("update", 1, short_pairs);
+
+    // estimate of the same workload
+    estimator.clear();
+    for (int i = 0; i < port_count; i++) for (int j = 0; j < port_count; j++) estimator.target[i][j] = load[i][j];
+    void'(estimator.settle(100));
+    estimator.report("load");
+    estimator.clear_counters();
+    for (int i = 0; i < port_count; i++) for (int j = 0; j < port_count; j++) estimator.target[i][j] += update[i][j];
+    void'(estimator.settle(100));
+    estimator.report("update");
+
+    $display("FIGURE direct_cycles_per_slot %0.3f", direct_rate);
+    $display("FIGURE readout_latency_cycles %0d", latency_max);
+  endtask
+
+  // resets
+  task automatic reset_during_access(int kind, bit write, int offset);
+    int i;
+    int j;
+    int value;
+    logic [31:0] data;
+    int outcome;
+    int refused;
+    int target;
+    int allocated;
+    i = rng.below(PORTS);
+    j = rng.below(PORTS);
+    value = rng.between(0, 6);
+    core_cycles(rng.between(8, 40));
+    align_csr();
+    fork
+      begin
+        csr_access(write, 12'(i * PORTS + j), 32'(value), data, outcome);
+        if (kind == 0 && outcome == CSR_ERROR) fail("access ended with csr_err across a register port reset");
+        if (kind == 0 && outcome == CSR_OK && !write && !targets.read_matches(i, j, int'(data[7:0]), csr_start_cycle))
+          fail($sformatf("read of pair (%0d,%0d) across a register port reset returned %0d", i, j, data[7:0]));
+      end
+      reset_in_cycle(kind, offset);
+    join
+
+    // first access after the reset
+    if (kind == 0) begin
+      read_pair(rng.below(PORTS), rng.below(PORTS), target, allocated);
+    end else begin
+      csr_access(1'b0, 12'(rng.below(1024)), '0, data, outcome);
+      if (outcome != CSR_ERROR) fail($sformatf("first access after a core reset ended with outcome %0d, not csr_err", outcome));
+      csr_access(1'b1, 12'(rng.below(1024)), 32'(rng.between(1, 9)), data, outcome);
+      if (outcome != CSR_ERROR) fail($sformatf("write during init ended with outcome %0d, not csr_err", outcome));
+      wait_init_done(refused);
+      set_enable(1);
+    end
+  endtask
+
+  task automatic read_sample_targets(int count);
+    int target;
+    int allocated;
+    read_pair(0, 0, target, allocated);
+    for (int n = 0; n < count; n++) read_pair(rng.below(PORTS), rng.below(PORTS), target, allocated);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    longint start;
+    int access_cycles;
+    int load[PORTS][PORTS];
+    int outcome;
+    int short_pairs;
+    int target;
+    int allocated;
+    string kinds[3];
+    kinds = '{"register port", "core", "both"};
+    strobe_run = 1;
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(40, 0, 0, load);
+    send_matrix(OP_SET, load);
+    traffic_input_limit = 120;
+    traffic_on = 1;
+
+    // length of an undisturbed access
+    align_csr();
+    start = csr_cycle;
+    csr_access(1'b0, 12'h000, '0, data, outcome);
+    access_cycles = int'(csr_cycle - start);
+    note($sformatf("a read took %0d register port cycles", access_cycles));
+
+    // each reset in each cycle of a read and of a write
+    for (int kind = 0; kind < reset_kinds; kind++) begin
+      for (int write = 0; write < access_kinds; write++) begin
+        for (int offset = 0; offset <= access_cycles; offset++) begin
+          traffic_on = 1;
+          reset_during_access(kind, write[0], offset);
+          read_sample_targets(4);
+        end
+      end
+      if (kind == 0) begin
+        traffic_on = 0;
+        wait_stream_idle();
+        read_all_targets("after the register port resets");
+      end
+      note($sformatf("%s reset sweep done", kinds[kind]));
+    end
+
+    // a core reset without traffic clears every target
+    traffic_on = 0;
+    wait_stream_idle();
+    restart_core();
+    for (int n = 0; n < 2 * port_count; n++) begin
+      read_pair(rng.below(PORTS), rng.below(PORTS), target, allocated);
+      if (target != 0 || allocated != 0) fail($sformatf("pair reads target %0d, allocated %0d after a core reset", target, allocated));
+    end
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(30, 0, 0, load);
+    send_matrix(OP_SET, load);
+    check_frame("after resets", 0, short_pairs);
+  endtask
+
+  // oversubscription
+  task automatic test_oversub();
+    int load[PORTS][PORTS];
+    int short_pairs;
+    strobe_run = 1;
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(100, 0, 0, load);
+    for (int j = 0; j < port_count; j++) load[0][j] += 10;
+    for (int i = 1; i < port_count; i++) load[i][3] += 9;
+    load[7][12] += 150;
+    send_matrix(OP_SET, load);
+    check_frame("oversubscribed", 0, short_pairs);
+    if (short_pairs == 0) fail("oversubscribed load left no pair short");
+
+    // relieve input 0 and output 3
+    for (int j = 0; j < port_count; j++) send_op(OP_SUBTRACT, 0, j, 10);
+    for (int i = 1; i < port_count; i++) write_pair(i, 3, targets.current(i, 3) > 9 ? targets.current(i, 3) - 9 : 0);
+    check_frame("relieved", 0, short_pairs);
+  endtask
+
+  // release
+  task automatic test_release();
+    int load[PORTS][PORTS];
+    int short_pairs;
+    int old_value;
+    int new_value;
+    int i;
+    int j;
+    int expected_releases;
+    int lowered;
+    longint counter;
+    strobe_run = 1;
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(150, 0, 0, load);
+    send_matrix(OP_SET, load);
+    check_frame("loaded", 0, short_pairs);
+    clear_counters();
+
+    expected_releases = 0;
+    lowered = 0;
+    while (lowered < 300) begin
+      i = rng.below(PORTS);
+      j = rng.below(PORTS);
+      old_value = targets.current(i, j);
+      if (old_value == 0) continue;
+      case (rng.below(4))
+        0: begin
+          new_value = 0;
+          send_op(OP_SUBTRACT, i, j, old_value + rng.between(0, 20));
+        end
+        1: begin
+          new_value = rng.between(0, old_value - 1);
+          send_op(OP_SUBTRACT, i, j, old_value - new_value);
+        end
+        2: begin
+          new_value = rng.between(0, old_value - 1);
+          send_op(OP_SET, i, j, new_value);
+        end
+        default: begin
+          new_value = rng.between(0, old_value - 1);
+          wait_stream_idle();
+          write_pair(i, j, new_value);
+        end
+      endcase
+      wait_stream_idle();
+      expected_releases += old_value - new_value;
+      lowered++;
+    end
+    settle(200000);
+    read_counter(ADDRESS_RELEASE_COUNT, counter);
+    if (counter != longint'(expected_releases)) fail($sformatf("RELEASE_COUNT %0d, %0d slots were released", counter, expected_releases));
+    read_counter(ADDRESS_DIRECT_COUNT, counter);
+    if (counter != 0) fail($sformatf("lowering targets made %0d direct assignments", counter));
+    read_counter(ADDRESS_SWAP_COUNT, counter);
+    if (counter != 0) fail($sformatf("lowering targets made %0d swaps", counter));
+    note($sformatf("%0d slots released", expected_releases));
+    check_frame("released", 0, short_pairs);
+
+    // refill the freed slots
+    clear_matrix(load);
+    add_permutations(20, 0, 0, load);
+    send_matrix(OP_ADD, load);
+    check_frame("refilled", 0, short_pairs);
+  endtask
+
+  // commit
+  // pass begun by the commit's slot 0 strobe
+  task automatic find_commit_pass(input int anchor, output int commit_pass);
+    logic [31:0] status;
+    int pass_start;
+    longint start;
+    bit started;
+    commit_pass = -1;
+    started = 0;
+    start = cycle;
+    forever begin
+      pass_start = strobe_pass;
+      read_status(status);
+      if (status[STATUS_COMMIT_WAITING]) begin
+        anchor = pass_start;
+      end else if (!started) begin
+        started = 1;
+        if (strobe_pass == anchor + 1) commit_pass = strobe_pass;
+      end
+      if (!status[STATUS_COMMIT_WAITING] && !status[STATUS_COMMIT_COPYING]) break;
+      if (cycle - start > 16 * FRAME) begin
+        fail($sformatf("commit not finished (STATUS 0x%0h)", status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic request_commit(output int anchor);
+    anchor = strobe_pass;
+    write_register(ADDRESS_CONTROL, {29'd0, 1'b0, 1'b1, control_enable});
+  endtask
+
+  task automatic test_commit();
+    int load[PORTS][PORTS];
+    int short_pairs;
+    int commit_pass;
+    int target;
+    int allocated;
+    logic [31:0] status;
+    frame_view old_frame;
+    frame_view new_frame;
+    frame_view seen;
+    int watched[$];
+    int allocated_before[$];
+    int anchor;
+    old_frame = new();
+    new_frame = new();
+    seen = new();
+    strobe_run = 1;
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(60, 0, 0, load);
+    send_matrix(OP_SET, load);
+    check_frame("first frame", 0, short_pairs);
+    read_live_frame(old_frame);
+
+    // commit with strobes running
+    clear_matrix(load);
+    add_permutations(30, 0, 0, load);
+    send_matrix(OP_ADD, load);
+    settle(200000);
+    request_commit(anchor);
+    find_commit_pass(anchor, commit_pass);
+    read_live_frame(new_frame);
+    if (commit_pass < 0) begin
+      fail("could not tell which pass the commit started in");
+    end else begin
+      seen.copy_from(pass_frames[commit_pass % 4]);
+      if (pass_number[commit_pass % 4] != commit_pass || !seen.same_as(new_frame)) fail("the pass that began with the commit does not show the committed frame throughout");
+      seen.copy_from(pass_frames[(commit_pass - 1) % 4]);
+      if (pass_number[(commit_pass - 1) % 4] == commit_pass - 1 && !seen.same_as(old_frame)) fail("the pass before the commit does not show the old frame");
+    end
+    if (new_frame.same_as(old_frame)) fail("commit left the live frame unchanged");
+    check_frame("committed with strobes running", 0, short_pairs);
+    read_live_frame(old_frame);
+
+    // commit with strobes stopped, then aborted
+    strobe_run = 0;
+    core_cycles(8);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    read_status(status);
+    if (!status[STATUS_COMMIT_WAITING]) fail($sformatf("STATUS 0x%0h does not show the commit waiting", status));
+    for (int k = 0; k < word_pair_count; k++) begin
+      watched.push_back(rng.below(PORTS * PORTS));
+      send_op(OP_ADD, watched[k] / PORTS, watched[k] % PORTS, 2);
+    end
+    wait_stream_idle();
+    foreach (watched[k]) begin
+      read_pair(watched[k] / PORTS, watched[k] % PORTS, target, allocated);
+      allocated_before.push_back(allocated);
+    end
+    core_cycles(1500);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    read_status(status);
+    if (!status[STATUS_COMMIT_WAITING] || status[STATUS_COMMIT_COPYING] || status[STATUS_SETTLED])
+      fail($sformatf("STATUS 0x%0h while a commit waits for slot 0 with targets pending", status));
+    foreach (watched[k]) begin
+      read_pair(watched[k] / PORTS, watched[k] % PORTS, target, allocated);
+      if (allocated != allocated_before[k]) fail($sformatf("pair (%0d,%0d) allocated %0d to %0d while the commit waited", watched[k] / PORTS, watched[k] % PORTS, allocated_before[k], allocated));
+    end
+    write_register(ADDRESS_CONTROL, 32'h5);
+    read_status(status);
+    if (status[STATUS_COMMIT_WAITING] || status[STATUS_COMMIT_COPYING]) fail($sformatf("STATUS 0x%0h after the abort", status));
+    settle(200000);
+    foreach (watched[k]) begin
+      read_pair(watched[k] / PORTS, watched[k] % PORTS, target, allocated);
+      if (allocated != target) fail($sformatf("pair (%0d,%0d) allocated %0d of %0d after the abort", watched[k] / PORTS, watched[k] % PORTS, allocated, target));
+    end
+
+    // commit and abort together cancel a waiting commit
+    write_register(ADDRESS_CONTROL, 32'h3);
+    read_status(status);
+    if (!status[STATUS_COMMIT_WAITING]) fail($sformatf("STATUS 0x%0h does not show the second commit waiting", status));
+    write_register(ADDRESS_CONTROL, 32'h7);
+    read_status(status);
+    if (status[STATUS_COMMIT_WAITING] || status[STATUS_COMMIT_COPYING]) fail($sformatf("STATUS 0x%0h after a write of commit and abort together", status));
+    strobe_run = 1;
+    read_live_frame(seen);
+    if (!seen.same_as(old_frame)) fail("the aborted commit changed the live frame");
+
+    // commit with slots 7 and 255 skipped
+    clear_matrix(load);
+    add_permutations(30, 0, 0, load);
+    send_matrix(OP_ADD, load);
+    settle(200000);
+    skip_slot[7] = 1;
+    skip_slot[255] = 1;
+    request_commit(anchor);
+    find_commit_pass(anchor, commit_pass);
+    read_live_frame(seen);
+    skip_slot[7] = 0;
+    skip_slot[255] = 0;
+    read_live_frame(new_frame);
+    for (int s = 0; s < slot_count; s++) begin
+      if (s != 7 && s != 255 && seen.rows[s] != new_frame.rows[s]) fail($sformatf("slot %0d differs between the passes after a commit with skipped slots", s));
+    end
+    if (old_frame.rows[7] == new_frame.rows[7] || old_frame.rows[255] == new_frame.rows[255]) note("a skipped slot's row did not change in this frame");
+    check_frame("committed with skipped slots", 0, short_pairs);
+
+    // commit while allocating, and a second request that is ignored
+    read_live_frame(old_frame);
+    clear_matrix(load);
+    add_permutations(20, 0, 0, load);
+    send_matrix(OP_ADD, load);
+    core_cycles(200);
+    request_commit(anchor);
+    write_register(ADDRESS_CONTROL, 32'h3);
+    find_commit_pass(anchor, commit_pass);
+    read_live_frame(seen);
+    read_live_frame(new_frame);
+    if (!seen.same_as(new_frame)) fail("the live frame changed after a commit while the allocator ran on");
+    if (commit_pass >= 0 && pass_number[commit_pass % 4] == commit_pass) begin
+      seen.copy_from(pass_frames[commit_pass % 4]);
+      if (!seen.same_as(new_frame)) fail("the pass that began with a commit during allocation differs from the frame it committed");
+    end
+    check_frame("committed while allocating", 0, short_pairs);
+  endtask
+
+  // stream backpressure
+  task automatic test_backpressure();
+    int target;
+    int allocated;
+    int short_pairs;
+    int pair;
+    int value;
+    logic [31:0] data;
+    strobe_run = 1;
+
+    // saturation with the allocator off
+    send_op(OP_SET, 1, 1, 250);
+    send_op(OP_ADD, 1, 1, 10);
+    send_op(OP_SET, 2, 2, 3);
+    send_op(OP_SUBTRACT, 2, 2, 10);
+    send_op(OP_SET, 3, 3, 255);
+    send_op(OP_ADD, 3, 3, 255);
+    send_op(OP_SET, 4, 4, 7);
+    send_op(OP_NOP, 4, 4, 100);
+    send_op(OP_SUBTRACT, 5, 5, 1);
+    wait_stream_idle();
+    core_cycles(20);
+    read_pair(1, 1, target, allocated);
+    if (target != 255) fail($sformatf("add did not saturate at 255: %0d", target));
+    read_pair(2, 2, target, allocated);
+    if (target != 0) fail($sformatf("subtract did not saturate at 0: %0d", target));
+    read_pair(3, 3, target, allocated);
+    read_pair(4, 4, target, allocated);
+    read_pair(5, 5, target, allocated);
+    read_register(ADDRESS_INFO, data);
+    if (data != 32'(FRAME)) fail($sformatf("INFO reads 0x%0h", data));
+    begin
+      int outcome;
+      csr_access(1'b0, 12'h40a, '0, data, outcome);
+      if (outcome != CSR_ERROR) fail("read of an unmapped address did not give csr_err");
+      csr_access(1'b1, 12'hfff, 32'h1, data, outcome);
+      if (outcome != CSR_ERROR) fail("write to an unmapped address did not give csr_err");
+      csr_access(1'b1, ADDRESS_STATUS, 32'hf, data, outcome);
+      if (outcome != CSR_OK) fail($sformatf("write to STATUS ended with outcome %0d", outcome));
+      csr_access(1'b1, ADDRESS_BLOCKED, 32'h7ff, data, outcome);
+      if (outcome != CSR_OK) fail($sformatf("write to BLOCKED ended with outcome %0d", outcome));
+      csr_access(1'b1, ADDRESS_INFO, 32'h0, data, outcome);
+      if (outcome != CSR_OK) fail($sformatf("write to INFO ended with outcome %0d", outcome));
+      read_register(ADDRESS_INFO, data);
+      if (data != 32'(FRAME)) fail($sformatf("INFO reads 0x%0h after a write", data));
+      read_register(ADDRESS_STATUS, data);
+      if (data != 32'h2) fail($sformatf("STATUS reads 0x%0h after a write, with the allocator off", data));
+    end
+    for (int k = 1; k <= 5; k++) send_op(OP_SET, k, k, 0);
+    wait_stream_idle();
+
+    // stream with gaps and interleaved register writes
+    set_enable(1);
+    for (int k = 0; k < 48; k++) traffic_pairs.push_back(rng.below(PORTS * PORTS));
+    traffic_input_limit = 200;
+    stream_gap_percent = 40;
+    fork
+      begin
+        for (int k = 0; k < stream_words; k++) begin
+          while (stream_queue.size() > 3) core_cycles(1);
+          if (k % 500 == 0) stream_gap_percent = rng.between(0, 80);
+          pair = traffic_pairs[rng.below(traffic_pairs.size())];
+          case (rng.below(5))
+            0: send_op(OP_SET, pair / PORTS, pair % PORTS, rng.between(0, 8));
+            1: send_op(OP_SUBTRACT, pair / PORTS, pair % PORTS, rng.between(1, 12));
+            2: send_op(OP_NOP, pair / PORTS, pair % PORTS, rng.between(0, 255));
+            default: send_op(OP_ADD, pair / PORTS, pair % PORTS, targets.highest(pair / PORTS, pair % PORTS) > 20 ? 0 : rng.between(1, 3));
+          endcase
+        end
+      end
+      begin
+        for (int k = 0; k < register_writes; k++) begin
+          pair = traffic_pairs[rng.below(traffic_pairs.size())];
+          value = rng.between(0, 10);
+          write_pair(pair / PORTS, pair % PORTS, value);
+        end
+      end
+    join
+    stream_gap_percent = 0;
+    wait_stream_idle();
+    core_cycles(100);
+    foreach (traffic_pairs[k]) read_pair(traffic_pairs[k] / PORTS, traffic_pairs[k] % PORTS, target, allocated);
+    traffic_pairs = {};
+    check_frame("after backpressure", 0, short_pairs);
+  endtask
+
+  // design review cases
+  task automatic review_open_word();
+    int load[PORTS][PORTS];
+    int short_pairs;
+    int j;
+    int current;
+    bit done;
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(40, 1, 5, load);
+    for (int k = 0; k < word_pair_count; k++) load[5][k] = 12;
+    send_matrix(OP_SET, load);
+    done = 0;
+    fork
+      begin
+        for (int k = 0; k < open_word_updates; k++) begin
+          while (stream_queue.size() > 2) core_cycles(1);
+          j = rng.below(16);
+          current = targets.highest(5, j);
+          case (rng.below(3))
+            0: send_op(OP_SET, 5, j, rng.between(9, 13));
+            1: send_op(current > 13 ? OP_SUBTRACT : OP_ADD, 5, j, 1);
+            default: send_op(current < 9 ? OP_ADD : OP_SUBTRACT, 5, j, rng.between(1, 2));
+          endcase
+        end
+        done = 1;
+      end
+      begin
+        while (!done) write_pair(5, rng.below(16), rng.between(9, 14));
+      end
+    join
+    wait_stream_idle();
+    check_frame("R1 open word", 0, short_pairs);
+  endtask
+
+  // Four 2x2 blocks on inputs 0 to 7 and a random part leave every input and output one free slot, so
+  // each request has exactly one slot at either end and the model knows its path.
+  task automatic review_forced_swaps();
+    int load[PORTS][PORTS];
+    int order[24];
+    int inputs[$];
+    int outputs[$];
+    int k;
+    int swap_value;
+    int i1;
+    int i2;
+    int j1;
+    int j2;
+    int share;
+    int a;
+    int b;
+    int end_vertex;
+    bit end_is_input;
+    int length;
+    int best_length;
+    int best_pair;
+    int wanted;
+    int follow;
+    int short_pairs;
+    longint count_start[3];
+    longint count_end[3];
+    int swapped_output;
+    int swapped_slot;
+    int first_path;
+    int second_path;
+    int swaps_seen;
+    int hops_seen;
+    int other_swaps;
+    frame_view live;
+    live = new();
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    for (int m = 0; m < block_count; m++) begin
+      share = (m < full_blocks) ? 255 : rng.between(100, 155);
+      load[2 * m][m] = share;
+      load[2 * m][16 + m] = FRAME - int'(m >= full_blocks) - share;
+      load[2 * m + 1][m] = FRAME - int'(m >= full_blocks) - share;
+      load[2 * m + 1][16 + m] = share;
+    end
+    for (int n = 8; n < port_count; n++) inputs.push_back(n);
+    for (int n = 4; n < word_pair_count; n++) outputs.push_back(n);
+    for (int n = 20; n < port_count; n++) outputs.push_back(n);
+    repeat (255) begin
+      for (int n = 0; n < (port_count - 8); n++) order[n] = n;
+      for (int n = port_count - 9; n > 0; n--) begin
+        k = rng.below(n + 1);
+        swap_value = order[n];
+        order[n] = order[k];
+        order[k] = swap_value;
+      end
+      for (int n = 0; n < (port_count - 8); n++) load[inputs[n]][outputs[order[n]]]++;
+    end
+    send_matrix(OP_SET, load);
+    check_frame_counts("full frame", live);
+    estimator.load_frame(live);
+
+    // blocks
+    swapped_output = -1;
+    swapped_slot = -1;
+    for (int m = 0; m < block_count; m++) begin
+      int fi1;
+      int fi2;
+      int fj1;
+      int fj2;
+      int expected_swaps;
+      i1 = 2 * m;
+      i2 = 2 * m + 1;
+      j1 = m;
+      j2 = 16 + m;
+
+      // A full block with cross targets of 1 holds both cross edges in one slot, so releasing them
+      // leaves that slot, and only that one, free at all four ends.
+      if (m < full_blocks) begin
+        send_op(OP_SUBTRACT, i1, j2, 1);
+        send_op(OP_SUBTRACT, i2, j1, 1);
+        check_frame_counts($sformatf("block %0d released", m), live);
+        estimator.load_frame(live);
+      end
+      fi1 = estimator.first_free(estimator.busy_in[i1], 0);
+      fi2 = estimator.first_free(estimator.busy_in[i2], 0);
+      fj1 = estimator.first_free(estimator.busy_out[j1], 0);
+      fj2 = estimator.first_free(estimator.busy_out[j2], 0);
+      read_counter(ADDRESS_DIRECT_COUNT, count_start[0]);
+      read_counter(ADDRESS_SWAP_COUNT, count_start[1]);
+      read_counter(ADDRESS_HOP_COUNT, count_start[2]);
+      if (m < full_blocks && !(fi1 == fi2 && fi1 == fj1 && fi1 == fj2))
+        fail($sformatf("block %0d: released diagonal pairs leave free slots %0d, %0d, %0d, %0d", m, fi1, fi2, fj1, fj2));
+      if (fi1 == fi2 && fi1 == fj1 && fi1 == fj2) begin
+        // both direct into one slot
+        send_op(OP_ADD, i1, j2, 1);
+        send_op(OP_ADD, i2, j1, 1);
+        expected_swaps = 0;
+        note($sformatf("block %0d: (%0d,%0d) and (%0d,%0d) both direct into slot %0d", m, i1, j2, i2, j1, fi1));
+      end else if (fi1 == fj1) begin
+        // a one-edge swap ending at the next pair's input, which then takes the swapped slot
+        send_op(OP_ADD, i1, j2, 1);
+        send_op(OP_ADD, i2, j1, 1);
+        expected_swaps = 1;
+        if (swapped_output < 0) begin
+          swapped_output = j2;
+          swapped_slot = fj2;
+        end
+        note($sformatf("block %0d: (%0d,%0d) swaps slots %0d/%0d, then (%0d,%0d) goes direct into slot %0d", m, i1, j2, fi1, fj2, i2, j1, fi1));
+      end else begin
+        send_op(OP_ADD, i1, j1, 1);
+        send_op(OP_ADD, i2, j2, 1);
+        expected_swaps = 1;
+        if (swapped_output < 0) begin
+          swapped_output = j1;
+          swapped_slot = fj1;
+        end
+        note($sformatf("block %0d: (%0d,%0d) swaps slots %0d/%0d, then (%0d,%0d) goes direct", m, i1, j1, fi1, fj1, i2, j2));
+      end
+      check_frame_counts($sformatf("block %0d", m), live);
+      read_counter(ADDRESS_DIRECT_COUNT, count_end[0]);
+      read_counter(ADDRESS_SWAP_COUNT, count_end[1]);
+      read_counter(ADDRESS_HOP_COUNT, count_end[2]);
+      if (count_end[1] - count_start[1] != longint'(expected_swaps) || count_end[0] - count_start[0] != longint'(2 - expected_swaps))
+        fail($sformatf("block %0d: %0d direct and %0d swaps, expected %0d and %0d", m, count_end[0] - count_start[0], count_end[1] - count_start[1], 2 - expected_swaps, expected_swaps));
+      if (expected_swaps == 1 && (count_end[2] - count_start[2] < 1 || count_end[2] - count_start[2] > 2))
+        fail($sformatf("block %0d: one-edge swap counted %0d hops", m, count_end[2] - count_start[2]));
+      estimator.load_frame(live);
+    end
+
+    // full output after a swap
+    begin
+      int free_in;
+      free_in = -1;
+      if (swapped_output < 0) swapped_output = 16;
+      foreach (inputs[n]) begin
+        if (estimator.free_slots(estimator.busy_in[inputs[n]]) == 1 && (free_in < 0 || estimator.first_free(estimator.busy_in[inputs[n]], 0) == swapped_slot))
+          free_in = inputs[n];
+      end
+      send_op(OP_ADD, free_in, swapped_output, 1);
+      settle(100000);
+      read_counter(ADDRESS_BLOCKED, count_end[0]);
+      if (count_end[0] != 1) fail($sformatf("request (%0d,%0d) at a full output gives BLOCKED %0d", free_in, swapped_output, count_end[0]));
+      send_op(OP_SUBTRACT, free_in, swapped_output, 1);
+      settle(100000);
+    end
+
+    // forced paths of 1, 2 and the longest available
+    for (int scenario = 0; scenario < path_scenarios; scenario++) begin
+      best_length = -1;
+      best_pair = -1;
+      wanted = (scenario == 0) ? 1 : (scenario == 1) ? 2 : 1000;
+      foreach (inputs[n]) begin
+        foreach (outputs[m]) begin
+          length = estimator.forced_path(inputs[n], outputs[m], a, b, end_vertex, end_is_input);
+          if (length <= 0) continue;
+          if (wanted < 1000 && length == wanted) begin
+            best_length = length;
+            best_pair = inputs[n] * PORTS + outputs[m];
+          end else if (wanted == 1000 && length > best_length) begin
+            best_length = length;
+            best_pair = inputs[n] * PORTS + outputs[m];
+          end
+        end
+      end
+      if (best_pair < 0) begin
+        fail($sformatf("the full frame offers no forced path of %0d edges", wanted));
+        continue;
+      end
+      i1 = best_pair / PORTS;
+      j1 = best_pair % PORTS;
+      length = estimator.forced_path(i1, j1, a, b, end_vertex, end_is_input);
+
+      // follow-up through the end vertex
+      follow = -1;
+      if (scenario == 2) begin
+        follow = -1;
+      end else if (end_is_input) begin
+        foreach (outputs[m]) if (outputs[m] != j1 && estimator.free_slots(estimator.busy_out[outputs[m]]) == 1 && estimator.first_free(estimator.busy_out[outputs[m]], 0) == a) follow = end_vertex * PORTS + outputs[m];
+      end else begin
+        foreach (inputs[n]) if (inputs[n] != i1 && estimator.free_slots(estimator.busy_in[inputs[n]]) == 1 && estimator.first_free(estimator.busy_in[inputs[n]], 0) == b) follow = inputs[n] * PORTS + end_vertex;
+      end
+      if (end_is_input) $display("MODEL review_path_edges %0d for pair (%0d,%0d), slots %0d/%0d, ends at input %0d", length, i1, j1, a, b, end_vertex);
+      else $display("MODEL review_path_edges %0d for pair (%0d,%0d), slots %0d/%0d, ends at output %0d", length, i1, j1, a, b, end_vertex);
+
+      // the scanner may reach either request first, so both orders are allowed
+      if (follow >= 0) begin
+        estimator.load_frame(live);
+        first_path = estimator.apply_forced(follow / PORTS, follow % PORTS);
+        second_path = estimator.apply_forced(i1, j1);
+        $display("MODEL review_other_order_paths %0d and %0d", first_path, second_path);
+      end else begin
+        first_path = length;
+        second_path = 0;
+      end
+      read_counter(ADDRESS_SWAP_COUNT, count_start[1]);
+      read_counter(ADDRESS_HOP_COUNT, count_start[2]);
+      send_op(OP_ADD, i1, j1, 1);
+      if (follow >= 0) send_op(OP_ADD, follow / PORTS, follow % PORTS, 1);
+      check_frame_counts($sformatf("path of %0d edges", length), live);
+      read_counter(ADDRESS_SWAP_COUNT, count_end[1]);
+      read_counter(ADDRESS_HOP_COUNT, count_end[2]);
+      swaps_seen = int'(count_end[1] - count_start[1]);
+      hops_seen = int'(count_end[2] - count_start[2]);
+      note($sformatf("path of %0d edges: %0d swaps, %0d hops, %0d follow-up requests", length, swaps_seen, hops_seen, int'(follow >= 0)));
+      other_swaps = int'(first_path > 0) + int'(second_path > 0);
+      if (!(swaps_seen == 1 && hops_seen >= length && hops_seen <= length + 1) &&
+          !(swaps_seen == other_swaps && hops_seen >= first_path + second_path && hops_seen <= first_path + second_path + other_swaps))
+        fail($sformatf("forced path of %0d edges counted %0d swaps and %0d hops", length, swaps_seen, hops_seen));
+      estimator.load_frame(live);
+    end
+    if (best_length <= 30) fail($sformatf("the longest forced path had only %0d edges", best_length));
+    check_frame("forced swaps", 0, short_pairs);
+  endtask
+
+  task automatic review_blocked_release(int blocked_output, int released_output, bit by_register);
+    int load[PORTS][PORTS];
+    int target;
+    int allocated;
+    longint counter;
+    longint start;
+    longint settled_cycle;
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(20, 1, 0, load);
+    for (int j = 0; j < port_count; j++) load[0][j] = 8;
+    send_matrix(OP_SET, load);
+    settle(100000);
+    send_op(OP_ADD, 0, blocked_output, 1);
+    settle(100000);
+    read_pair(0, blocked_output, target, allocated);
+    if (allocated != 8) fail($sformatf("blocked pair (0,%0d) allocated %0d at a full input", blocked_output, allocated));
+    read_counter(ADDRESS_BLOCKED, counter);
+    if (counter != 1) fail($sformatf("BLOCKED reads %0d with one blocked pair", counter));
+    start = cycle;
+    if (by_register) write_pair(0, released_output, 7);
+    else send_op(OP_SUBTRACT, 0, released_output, 1);
+    wait_stream_idle();
+    wait_settled(20000, settled_cycle);
+    read_pair(0, blocked_output, target, allocated);
+    if (allocated != 9) fail($sformatf("blocked pair (0,%0d) allocated %0d of 9 after the release at (0,%0d)", blocked_output, allocated, released_output));
+    read_pair(0, released_output, target, allocated);
+    if (allocated != 7) fail($sformatf("released pair (0,%0d) allocated %0d of 7", released_output, allocated));
+    read_counter(ADDRESS_BLOCKED, counter);
+    if (counter != 0) fail($sformatf("BLOCKED reads %0d after the blocked pair was served", counter));
+    note($sformatf("R6: (0,%0d) served %0d cycles after the release at (0,%0d)", blocked_output, settled_cycle - start, released_output));
+  endtask
+
+  task automatic review_register_port_reset();
+    int outcome;
+    logic [31:0] data;
+    int target;
+    int allocated;
+    restart_core();
+    set_enable(1);
+    write_pair(7, 7, 77);
+    write_pair(9, 8, 33);
+    traffic_pairs = {};
+    for (int k = 0; k < 40; k++) traffic_pairs.push_back(12 * PORTS + k % PORTS);
+    for (int k = 0; k < 40; k++) traffic_pairs.push_back(20 * PORTS + k % PORTS);
+    traffic_input_limit = 150;
+    for (int offset = 0; offset < port_reset_offsets; offset++) begin
+      traffic_on = 1;
+      core_cycles(100);
+      align_csr();
+      fork
+        begin
+          csr_access(1'b0, 12'(7 * PORTS + 7), '0, data, outcome);
+          if (outcome == CSR_OK && data[7:0] != 8'd77) fail($sformatf("read of (7,7) returned %0d", data[7:0]));
+        end
+        reset_in_cycle(0, offset);
+      join
+      write_pair(8, 9, 50 + offset);
+      read_pair(8, 9, target, allocated);
+      if (target != 50 + offset) fail($sformatf("write B after a register port reset: (8,9) reads %0d, not %0d", target, 50 + offset));
+      read_pair(9, 8, target, allocated);
+      if (target != 33) fail($sformatf("read after a register port reset returned %0d, not the 33 of (9,8)", target));
+    end
+    traffic_on = 0;
+    traffic_pairs = {};
+    wait_stream_idle();
+    read_pair(7, 7, target, allocated);
+    read_sample_targets(16);
+  endtask
+
+  task automatic review_core_reset_in_read();
+    int refused;
+    int outcome;
+    logic [31:0] data;
+    real offset;
+    restart_core();
+    for (int step = 0; step < core_reset_steps; step++) begin
+      write_pair(3, 4, 8'ha5);
+      offset = 1.8 * step + 1.7 * rng.fraction();
+      align_csr();
+      fork
+        begin
+          csr_access(1'b0, 12'(3 * PORTS + 4), '0, data, outcome);
+          if (outcome == CSR_OK && data != 32'h0000_00a5) fail($sformatf("read across a core reset returned 0x%08h without csr_err", data));
+        end
+        begin
+          #(offset);
+          core_reset_pulse();
+        end
+      join
+      wait_init_done(refused);
+    end
+  endtask
+
+  task automatic test_review();
+    strobe_run = 1;
+    review_open_word();
+    review_forced_swaps();
+    review_blocked_release(1, 20, 0);
+    review_blocked_release(20, 1, 0);
+    review_blocked_release(3, 30, 1);
+    review_register_port_reset();
+    review_core_reset_in_read();
+  endtask
+
+  bit test_go = 0;
+  bit test_finished = 0;
+
+  initial begin
+    for (int n = 0; n < 4; n++) begin
+      pass_frames[n] = new();
+      pass_number[n] = -1;
+    end
+    for (int s = 0; s < slot_count; s++) skip_slot[s] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed));
+    targets = new();
+    estimator = new();
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    if (!(test_name inside {"workload", "resets", "oversub", "release", "commit", "backpressure", "review"})) begin
+      fail($sformatf("no test named %s", test_name));
+      finish_run();
+    end
+    start_up();
+    test_go = 1;
+    wait (test_finished);
+    finish_run();
+  end
+
+  // one process for each test
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "oversub") begin
+      test_oversub();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "release") begin
+      test_release();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "commit") begin
+      test_commit();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "review") begin
+      test_review();
+      test_finished = 1;
+    end
+  end
+
+endmodule
