@@ -2,16 +2,28 @@
 
 include tools/tools.mk
 include flow/flow.mk
--include tb/tb.mk
--include checks/checks.mk
+include tb/tb.mk
+include checks/checks.mk
+include tools/equiv.mk
+include tools/poppy.mk
 
 SIGNOFF_CONFIG := signoff/tsa.toml
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
+CI_STEPS := ci-function check_floorplan equiv ci-early
 
 .PHONY: ci ci-function ci-early signoff signoff-run clean
 
-# landing checks
+# landing checks, each run even after a failure
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
 
