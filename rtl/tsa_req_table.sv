@@ -99,6 +99,7 @@ module tsa_req_table (
   logic          modify_from_pair;
   logic [255:0]  read_word;
   logic [15:0]   modify_field;
+  logic [15:0]   open_field;
   logic [255:0]  modify_result;
   logic          pair_in_flight;
 
@@ -299,10 +300,28 @@ module tsa_req_table (
     end
   end
 
+  // The fields are picked by constant slices. A variable part-select here was
+  // read as pair 0 by a synthesis front end, unlike the simulator.
   always_comb begin
-    modify_field = read_word[16*modify_slot +: 16];
+    modify_field = '0;
+    open_field = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (modify_slot == 4'(k)) begin
+        modify_field = read_word[16*k +: 16];
+      end
+      if (pair_slot == 4'(k)) begin
+        open_field = open_word[16*k +: 16];
+      end
+    end
+  end
+
+  always_comb begin
     modify_result = read_word;
-    modify_result[16*modify_slot +: 8] = updated_target(modify_op, modify_field[7:0], modify_value);
+    for (int k = 0; k < 16; k++) begin
+      if (modify_slot == 4'(k)) begin
+        modify_result[16*k +: 8] = updated_target(modify_op, read_word[16*k +: 8], modify_value);
+      end
+    end
   end
 
   // request memory port
@@ -344,7 +363,7 @@ module tsa_req_table (
     end else begin
       pair_done <= pair_open || (modify_valid && modify_from_pair);
       if (pair_open) begin
-        pair_rdata <= open_word[16*pair_slot +: 16];
+        pair_rdata <= open_field;
       end else if (modify_valid && modify_from_pair) begin
         pair_rdata <= modify_field;
       end
