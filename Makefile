@@ -25,7 +25,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_3_place.def --out $(CI_OUT)/early

@@ -7,7 +7,7 @@ fail() {
   exit 1
 }
 
-for file in $RTL_FILES "$FAKERAM_MODEL" macros/fakeram7_64x256.sv macros/ICGx1_ASAP7_75t_L.sv checks/xprop_tb.sv; do
+for file in $RTL_FILES "$FAKERAM_MODEL" macros/*.sv checks/xprop_tb.sv; do
   [ -f "$file" ] || fail "missing ${file:-a file name}"
 done
 [ -n "$RTL_FILES" ] || fail "no RTL files given"
@@ -15,8 +15,8 @@ mkdir -p "$work" || fail "cannot make $work"
 echo "xprop: memory model $FAKERAM_MODEL"
 
 # both resets, then each alone, in four states
-timeout "$SIM_TIMEOUT" $SIM_RUN xprop_tb checks/xprop_tb.sv $RTL_FILES macros/fakeram7_64x256.sv \
-  macros/ICGx1_ASAP7_75t_L.sv "$FAKERAM_MODEL" > "$work/simulation.log" 2>&1
+timeout "$SIM_TIMEOUT" $SIM_RUN xprop_tb checks/xprop_tb.sv $RTL_FILES macros/*.sv \
+  "$FAKERAM_MODEL" > "$work/simulation.log" 2>&1
 status=$?
 grep '^xprop: ' "$work/simulation.log"
 [ $status -ne 124 ] || fail "the simulation ran past $SIM_TIMEOUT s, see $work/simulation.log"

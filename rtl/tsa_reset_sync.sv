@@ -15,7 +15,22 @@ module tsa_reset_sync (
     end
   end
 
-  // scan mode drives the domain's reset straight from the pin
-  assign srst_n = scan_mode ? rst_n : stage[1];
+  logic functional_mode;
+
+  // Scan mode drives the domain's reset straight from the pin. The bypass is
+  // built from kit cells because a mapped mux kept a consensus term through
+  // which the raw reset reached every flop with scan_mode tied low.
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A(scan_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(stage[1]),
+    .A2(functional_mode),
+    .B1(rst_n),
+    .B2(scan_mode),
+    .Y(srst_n)
+  );
 
 endmodule

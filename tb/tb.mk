@@ -5,7 +5,7 @@ TB_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 TB_DESIGN_LIST = python3 -c 'import json, sys; design = json.load(open("design.json")); print("\n".join(eval(sys.argv[1])))'
 TB_RTL = $(shell $(TB_DESIGN_LIST) 'design["files"]')
 TB_FILES = $(shell $(TB_DESIGN_LIST) 'design["bench"]["files"]')
-TB_MACROS = $(TB_OUT)/fakeram_256x64.v macros/fakeram7_64x256.sv macros/ICGx1_ASAP7_75t_L.sv
+TB_MACROS = $(TB_OUT)/fakeram_256x64.v $(sort $(wildcard macros/*.sv))
 TB_PROGRAM = $(TB_OUT)/obj/bench
 
 .PHONY: bench bench-build bench-four-state
