@@ -18,3 +18,7 @@ CHECK_SIM_RUN = poppy sim --threads $(CHECK_THREADS) --top
 CHECK_NETLIST_SIM_RUN = poppy sim -nospecify --threads $(CHECK_THREADS) --top
 # checks of the layout in the open OpenROAD
 OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+# options of the router's own clock tree and extraction commands
+CTS_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+EXTRACT_OPTIONS = -for_timing
