@@ -118,7 +118,9 @@ foreach row [$block getRows] {
 # north edge, since a gap of under 30 um to an edge would leave rows that cannot be reached for taps. The one gap
 # between them takes the west pins. Pins on M4 stay on M4 tracks with the origin on a 48 nm step.
 set m4_step 0.048
-set column_y [list 0 $table_height [snap_down [expr {$height - $table_height}] $m4_step]]
+# The busy maps stand two M4 steps apart. Abutted, the lowest pin of the upper one came 48 nm from the lower one's
+# obstruction, against 72 nm, and one step apart the two obstructions broke the same rule.
+set column_y [list 0 [expr {$table_height + 2 * $m4_step}] [snap_down [expr {$height - $table_height}] $m4_step]]
 foreach pattern {*busy_out* *busy_in* *req_mem*} y $column_y {
   set inst [find_macro $tables $pattern]
   place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact

@@ -5,22 +5,29 @@ FLOW_OUT ?= $(BUILD)/flow
 KIT_DIR ?= $(BUILD)/kit
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SYNCHRONISERS ?= tsa_sync tsa_reset_sync
 
 CORE_UTILIZATION ?= 52
 VIEW_CHANNEL ?= 7
 COLUMN_CHANNEL ?= 14
 MACRO_ROWS_HALO ?= 2
-PLACE_DENSITY ?= 0.6
+PLACE_DENSITY ?= 0.5
+CTS_MAX_SKEW ?= 40
+CTS_MAX_SLEW ?= 70
+SETUP_MARGIN ?= 15
+HOLD_MARGIN ?= 8
+ECO_SEED ?= 1
+LAYOUT_PYTHON ?= python3
 
-export FLOW_HOME DESIGN THREADS KIT_DIR SDC_FILE
+export FLOW_HOME DESIGN THREADS KIT_DIR SDC_FILE SHIFT_SDC
 export FLOW_DIR := flow
 
 STAMPS := $(FLOW_OUT)/stamps
 LOGS := $(FLOW_OUT)/logs
 REPORTS := $(FLOW_OUT)/reports
 
-.PHONY: setup synth floorplan pdn place check_floorplan flow_clean FORCE
+.PHONY: setup synth floorplan pdn place check_floorplan cts route eco finish gds image views flow_clean FORCE
 
 # content of an input, rewritten only when the content changes
 $(STAMPS)/%.sum: % FORCE
@@ -29,6 +36,7 @@ $(STAMPS)/%.sum: % FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
+.PRECIOUS: $(STAMPS)/%.sum
 
 # settings of a stage, rewritten only when one changes
 define stage_settings
@@ -41,6 +49,7 @@ endef
 $(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNCHRONISERS)))
 $(eval $(call stage_settings,floorplan,$(CORE_UTILIZATION) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
 $(eval $(call stage_settings,place,$(PLACE_DENSITY)))
+$(eval $(call stage_settings,cts,$(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 
 KIT_FILES := $(KIT_DIR)/tech_m7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/tracks.tcl $(KIT_DIR)/routing_layers.tcl
 KIT_INPUTS := $(call sums,flow/kit.tcl $(KIT_FILES))
@@ -117,6 +126,85 @@ $(FLOW_OUT)/4_3_place.odb: $(call sums,$(FLOW_OUT)/4_2_stitch.odb flow/place.tcl
 	INPUT_ODB=$(FLOW_OUT)/4_2_stitch.odb PLACE_STEP=detail REPORT_PREFIX=$(REPORTS)/place/4_3_place \
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/place.tcl > $(LOGS)/4_3_place.log 2>&1 || (tail -20 $(LOGS)/4_3_place.log; exit 1)
+
+# clock tree, then setup and hold repair in both modes at the slow and fast corners
+FAST_LIBS = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+export FAST_LIBS
+
+cts: $(FLOW_OUT)/5_1_cts.odb
+
+$(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/cts
+	INPUT_ODB=$(FLOW_OUT)/4_3_place.odb REPORT_PREFIX=$(REPORTS)/cts/5_1_cts \
+	CTS_TREE_OPTIONS="$(CTS_TREE_OPTIONS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
+
+# global routing, repair on its wires, fill and detailed routing
+route: $(FLOW_OUT)/5_2_route.odb
+
+$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/rcx_m7.rules &: $(call sums,$(FLOW_OUT)/5_1_cts.odb flow/route.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/route
+	INPUT_ODB=$(FLOW_OUT)/5_1_cts.odb REPORT_PREFIX=$(REPORTS)/route/5_2_route RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \
+	RESULT_ODB=$(FLOW_OUT)/5_2_route.odb RESULT_DEF=$(FLOW_OUT)/5_2_route.def RESULT_NETLIST=$(FLOW_OUT)/5_2_route.v \
+	$(PNR_RUN) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+
+# routing again where router markers remain
+eco: $(FLOW_OUT)/5_3_eco.odb
+
+$(FLOW_OUT)/5_3_eco.odb: $(call sums,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/route
+	INPUT_ODB=$(FLOW_OUT)/5_2_route.odb REPORT_PREFIX=$(REPORTS)/route/5_3_eco ECO_SEED=$(ECO_SEED) \
+	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+
+# final DEF and netlist, block abstract, constraints and parasitics
+finish: $(FLOW_OUT)/6_final.def
+
+FINAL_VIEWS := $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.lef $(FLOW_OUT)/6_final.sdc \
+	$(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef
+
+$(FLOW_OUT)/6_final.odb $(FINAL_VIEWS) &: $(call sums,$(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/rcx_m7.rules flow/finish.tcl $(SDC_FILE)) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/finish
+	INPUT_ODB=$(FLOW_OUT)/5_3_eco.odb FINISH_STEP=final REPORT_PREFIX=$(REPORTS)/finish/6_final RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
+	RESULT_ODB=$(FLOW_OUT)/6_final.odb RESULT_DEF=$(FLOW_OUT)/6_final.def RESULT_NETLIST=$(FLOW_OUT)/6_final.v \
+	RESULT_LEF=$(FLOW_OUT)/6_final.lef RESULT_SDC=$(FLOW_OUT)/6_final.sdc RESULT_SPEF=$(FLOW_OUT)/6_final_%s.spef \
+	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+
+# timing models, one session a corner, from constraints without a driving cell on the ports
+views: $(FLOW_OUT)/6_final_slow.lib $(FLOW_OUT)/6_final_fast.lib
+
+$(FLOW_OUT)/6_final_views.sdc: $(call sums,$(SDC_FILE))
+	grep -v '^set_driving_cell' $(SDC_FILE) > $@
+
+$(FLOW_OUT)/6_final_%.lib: $(call sums,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_%.spef $(FLOW_OUT)/6_final_views.sdc flow/finish.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS)
+	INPUT_ODB=$(FLOW_OUT)/6_final.odb FINISH_STEP=views CORNER=$* VIEW_SDC=$(FLOW_OUT)/6_final_views.sdc \
+	RESULT_SPEF=$(FLOW_OUT)/6_final_%s.spef RESULT_LIB=$(FLOW_OUT)/6_final_%s.lib \
+	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final_$*.log 2>&1 || (tail -20 $(LOGS)/6_final_$*.log; exit 1)
+
+# layout with the kit's cells, streamed by the open layout tool
+gds: $(FLOW_OUT)/6_final.gds
+
+GDS_LEFS = $(KIT_DIR)/tech_m7.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef
+CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_OUT)/6_final.gds: $(call sums,$(FLOW_OUT)/6_final.def flow/gds.py) $(KIT_INPUTS)
+	@mkdir -p $(LOGS)
+	FINAL_DEF=$(FLOW_OUT)/6_final.def GDS_LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	MEMORIES="fakeram_256x64 fakeram7_64x256" LAYER_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt RESULT_GDS=$@ \
+	$(LAYOUT_PYTHON) flow/gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+
+# picture of the layout
+image: $(FLOW_OUT)/6_final.png
+
+$(FLOW_OUT)/6_final.png: $(call sums,$(FLOW_OUT)/6_final.gds flow/image.py)
+	FINAL_GDS=$(FLOW_OUT)/6_final.gds MEMORY_LEFS="$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef" RESULT_IMAGE=$@ \
+	$(LAYOUT_PYTHON) flow/image.py
 
 # floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_OUT)/4_3_place.odb

@@ -12,6 +12,18 @@ if {$::env(PLACE_STEP) eq "global"} {
 }
 
 if {$::env(PLACE_STEP) eq "detail"} {
+  # every port that switches gets a buffer of its own, which the later repairs keep
+  buffer_ports
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
   estimate_parasitics -placement
   repair_design
   detailed_placement

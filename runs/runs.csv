@@ -3,3 +3,12 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 002,floorplan,256,,,,,,,,the 64x256 column did not fit the height of 133.9 um with 10 um view channels
 003,place,256,100.2,0.0,19.8,3,,,,first placement; view channels 7 um and busy maps abutted; overflow in global-route cells
 004,place,256,94.5,0.0,21.3,,,4067.9,29448,later RTL with 27896 cells at synthesis; cells and area without taps and macros; 2.6 % SLVT
+005,cts,256,153.2,0.0,6.2,,,,,first tree; memories on leaf nets 70 ps late; 5738 hold buffers at a 15 ps hold margin; estimates
+006,cts,256,92.1,0.0,8.0,,,,,memories on buffers of their own two levels up; hold margin 8 ps; 897 hold buffers; estimates
+007,route,256,86.5,0.0,8.5,0,409,,,first detailed route; 404 markers at the notch; dmd_data[8] against a strap via; busy maps abutting
+008,route,256,81.7,0.0,9.0,0,405,,,M5 straps 0.6 um in; 404 notch markers and the busy-map abutment left
+009,gds,256,166.4,0.0,-50.5,0,0,,,trial with a 0.096 um gap between the busy maps; sign-off timing; removal of csr_rst_n in shift and 15 ports without a buffer
+010,gds,256,146.4,0.0,8.6,0,0,4438.5,32710,trial gap; both modes repaired; port buffers; ECO route; sign-off slack electrical clocks pass
+011,finish,256,,,,0,1,,,empty build folder with the busy maps abutting; stops at the one marker in finish
+012,route,256,82.3,0.0,7.7,0,1,,,M6 strip on the south edge; global route reserve 25 % (15 % on M4 and M6); density 0.5; busy maps abutting; stops at the one marker in the ECO stage
+013,gds,256,86.3,0.0,5.0,0,0,4436.1,32297,same scripts with the 0.096 um gap between the busy maps and frozen RTL; sign-off slack electrical clocks pass

@@ -1,0 +1,172 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(INPUT_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(KIT_DIR)/setRC.tcl
+source $::env(KIT_DIR)/routing_layers.tcl
+
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 to M7. M5 at 19 ohm/um is nearer.
+set_wire_rc -clock -layer M5
+
+# memories off the tree
+# The tree builder would put the memories on a tree of their own and clock them well before the registers. Their
+# clock pins are taken off here and hung on the register tree afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend memory_clocks [list $inst [$iterm getNet]]
+  $iterm disconnect
+}
+
+# tree
+clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L {*}$::env(CTS_TREE_OPTIONS)
+
+# clocks that the builder left without a tree
+foreach clock {clk csr_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers} {
+    puts "cts: $clock drives $registers registers straight from the port, which get a buffer"
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name ${clock}_root
+  }
+}
+
+# leaf nets of the tree below a net, through buffers and inverters but not through clock gates
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {[string match *DF* $master]} {
+      set drives_register 1
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    return [list $x $y]
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# memories onto the register tree
+# Each memory takes a buffer of its own beside its clock pin, fed from the net two levels above the nearest leaf
+# buffer, so that it is clocked a little before the registers around it and its 50 ps of hold are met by the tree.
+# Hung on a leaf, the pin loads it with 25 fF and came 70 ps late. One level up it was still 27 ps late.
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $memory_clocks {
+  lassign $entry inst net
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  set best_distance 0
+  foreach leaf [leaf_nets $net] {
+    lassign [driver_location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "cts: no leaf of the tree below [$net getName] for [$inst getName]"
+  }
+  set branch $best
+  for {set level 0} {$level < 2} {incr level} {
+    foreach iterm [$branch getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set branch [[[$iterm getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  $pin connect $branch
+  set name [string map {. _} [$inst getName]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock -net_name ${name}_clock
+  puts [format "cts: %s on a buffer from %s, %.1f um from the nearest leaf" [$inst getName] [$branch getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+
+# both modes at the slow and the fast corner, the memories' typical view in both
+# Port budgets count from the mean arrival of the built tree, so the constraints are read afresh. The first named mode
+# takes the place of the one read before the tree.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach lib $::env(FAST_LIBS) {
+  read_liberty $lib
+}
+set slow_libs [lmap lib [get_libs {*_SS_* fakeram*}] {get_name $lib}]
+set fast_libs [lmap lib [get_libs {*_FF_* fakeram*}] {get_name $lib}]
+define_scene slow -mode func -liberty $slow_libs
+define_scene fast -mode func -liberty $fast_libs
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+foreach mode {func shift} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+
+puts "cts: before repair"
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup, then hold in both modes and at both corners with a margin
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# timing in both modes at both corners
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+foreach scene {slow fast shift_slow shift_fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORT_PREFIX)_${scene}_setup.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORT_PREFIX)_${scene}_hold.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_PREFIX)_electrical.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(RESULT_ODB)
+write_def $::env(RESULT_DEF)
+write_verilog $::env(RESULT_NETLIST)
