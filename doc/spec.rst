@@ -289,6 +289,28 @@ south arm under the notch   the live macros in the same row next to the
 south edge                  register port and its handshake
 ==========================  ===================================================
 
+The synthesised netlist has 28,295 cells at ``FRAME`` = 256, well below the
+46,000 first estimated, so ``FRAME`` stays at its largest value. With the
+scan flops in, the cells take 4,052 um2 and the macros 10,989 um2, which
+gives this outline at 52% over the L:
+
+==============================  ==================
+figure                          value
+==============================  ==================
+bounding box W x H              232.74 x 146.88 um
+bounding box area               34,185 um2
+notch, from (x, y)              (139.644, 88.020)
+core area of the L              28,705 um2
+utilisation at the floorplan    52.4%
+column gap for the west pins    6.48 um
+logic band under the notch      46.0 um
+==============================  ==================
+
+The three 64x256 stand in the west column: ``u_busy_out`` on the south edge,
+``u_busy_in`` two M4 steps above it, and ``u_req_mem`` on the north edge. The
+channels between facing 256x64 are 7 um wide and the channel between the
+column and the row is 14 um. A single global-route trial set these widths.
+
 fakeram pins are all on one vertical edge on M4, so the macros stay in R0 or
 MY and face the logic that they talk to. Pins use M4 on the west edge and on
 the vertical notch edge, and M5 on the south edge and on the horizontal notch
@@ -303,7 +325,22 @@ rules and the router's layer list from the installed kit, without M8, M9, V7
 and V8. Signals and the grid both stop at M7. The grid has M1 and M2 rails,
 M5 straps that also join the macros' M4 supply stripes, M6 straps, and M7
 straps that are the block's supply pins. The grid uses at most 25% of the
-tracks of M6 and of M7. The static IR drop is at most 3% per rail at 2.0 mW
+tracks of M6 and of M7.
+
+=======  ==========  ==========  ==================================
+layer    width       pitch       role
+=======  ==========  ==========  ==================================
+M1, M2   0.018 um    0.54 um     rails along the rows
+M5       0.12 um     5.4 um      straps, also over the macros' M4
+M6       0.288 um    5.4 um      straps
+M7       0.288 um    10.8 um     straps and supply pins
+=======  ==========  ==========  ==================================
+
+The densest load is a 256x64 at 2.0 mW over 702 um2, about 4 uA/um2. The
+drop inside the block is estimated at under 1.5 mV of the 21 mV allowed at
+0.7 V, and the rest is left to the chip's supply up to the M7 pins. With
+these pitches the grid covers 14.6% of the M6 tracks and 6.9% of the M7
+tracks by the flow's count at minimum spacing. The static IR drop is at most 3% per rail at 2.0 mW
 per 256x64 and 2.5 mW per 64x256.
 
 Test
