@@ -12,7 +12,7 @@ SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
 CI_STEPS := ci-function check_floorplan equiv ci-early
 
-.PHONY: ci ci-function ci-early signoff signoff-run clean
+.PHONY: ci ci-function ci-early signoff signoff-run handoff clean
 
 # landing checks, each run even after a failure
 ci:
@@ -25,16 +25,23 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_3_place.def --out $(CI_OUT)/early
+
+# views for the chip's integration
+handoff: gds views image
 
 # full rebuild and sign-off
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/tsa
 
-signoff: signoff-run own-checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

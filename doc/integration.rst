@@ -2,22 +2,25 @@ Integration notes
 =================
 
 Nankeen-TSA is delivered as one hard block, ``tsa``, for the chip's ASAP7
-floorplan with seven metals. The views are built by ``make views`` into
+floorplan with seven metals. ``make handoff`` builds the views into
 ``build/flow/``:
 
-=====================  ==========================================================
-view                   contents
-=====================  ==========================================================
-``6_final.gds``        layout, with the kit's cells and the fakeram macros
-                       merged
-``tsa.lef``            block abstract on M1 to M7, with the supply pins on M7
-``tsa_<corner>.lib``   timing models at the slow, typical and fast corners,
-                       each written in its own session
-``6_final.v``          netlist after layout
-``6_final_<c>.spef``   parasitics extracted with the seven-layer rules
-``func.sdc``,          constraints of the two modes
-``shift.sdc``
-=====================  ==========================================================
+==========================  =====================================================
+view                        contents
+==========================  =====================================================
+``6_final.gds``             layout with the kit's cells merged; the fakeram
+                            macros are empty cells, since the kit has no
+                            layout for them
+``6_final.lef``             block abstract on M1 to M7, with the supply pins on
+                            M7
+``6_final_slow.lib``,       timing models at the slow and fast corners, each
+``6_final_fast.lib``        written in its own session
+``6_final.v``               netlist after layout
+``6_final_<corner>.spef``   parasitics extracted with the seven-layer rules
+``6_final.sdc``             constraints of the functional mode as the layout
+                            was timed
+``6_final.png``             the picture in the README
+==========================  =====================================================
 
 Outline and neighbours
 ----------------------

@@ -33,15 +33,17 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-# The memories have no layout in the kit. They stay empty cells, which the checks take for black boxes.
+# The memories have no layout in the kit. They stay empty cells, which the checks take for black boxes. The LEF
+# reader still draws their pins and supply stripes on the pin datatype, where a stripe's end lies 24 nm from a pin,
+# so those shapes are cleared.
 missing = []
 for index in top.called_cells():
     cell = layout.cell(index)
-    if cell.is_ghost_cell():
-        if cell.name in memories:
-            cell.set_ghost_cell(False)
-        else:
-            missing.append(cell.name)
+    if cell.name in memories:
+        cell.ghost_cell = False
+        cell.clear()
+    elif cell.is_ghost_cell():
+        missing.append(cell.name)
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells, first {sorted(missing)[0]}")
 
