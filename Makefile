@@ -35,7 +35,7 @@ handoff: gds views image
 
 # full rebuild and sign-off
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/tsa
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa
 
 signoff:
 	@status=0; \

@@ -45,7 +45,8 @@
       "+test=backpressure +seed=1",
       "+test=review +seed=1",
       "+test=workload +seed=2",
-      "+test=review +seed=2"
+      "+test=review +seed=2",
+      "+test=swaps +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,6 +7,7 @@ module tsa_tb;
   localparam real CSR_PERIOD_NS = 8.0;
   localparam real CSR_DRIVE_NS = 1.0;
   localparam int LATENCY_LIMIT = 5;
+  localparam int COUNTER_SLACK = 8;
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h400;
   localparam logic [11:0] ADDRESS_STATUS = 12'h401;
@@ -109,6 +110,7 @@ module tsa_tb;
 
   // register port
   longint csr_cycle = 0;
+  longint unsettled_read_at = -1;
   bit csr_ack_seen = 0;
   bit csr_err_seen = 0;
   logic [31:0] csr_rdata_seen = '0;
@@ -148,6 +150,7 @@ module tsa_tb;
   int path_scenarios = 3;
   int port_reset_offsets = 7;
   int core_reset_steps = 24;
+  int swap_cases = 4;
 
   // traffic
   bit traffic_on = 0;
@@ -566,14 +569,18 @@ module tsa_tb;
   task automatic wait_settled(input longint limit, output longint settled_cycle);
     logic [31:0] status;
     longint start;
+    longint read_start;
     start = cycle;
     settled_cycle = -1;
+    unsettled_read_at = -1;
     forever begin
+      read_start = cycle;
       read_status(status);
       if (status[STATUS_SETTLED]) begin
         settled_cycle = cycle;
         return;
       end
+      unsettled_read_at = read_start;
       if (cycle - start > limit) begin
         fail($sformatf("allocator not settled after %0d cycles (STATUS 0x%0h)", cycle - start, status));
         return;
@@ -585,6 +592,27 @@ module tsa_tb;
     longint ignored;
     wait_stream_idle();
     wait_settled(limit, ignored);
+  endtask
+
+  // Counters of an update that started between two known cycles and settled by the last status read.
+  // ACTIVE_CYCLES then lies between the last read that saw the allocator busy and that settled read.
+  task automatic check_counters(input string label, input longint assigned, input longint released, input longint start_early, input longint start_late, input longint settled_cycle);
+    longint direct;
+    longint swaps;
+    longint releases;
+    longint active;
+    longint active_low;
+    longint active_high;
+    read_counter(ADDRESS_DIRECT_COUNT, direct);
+    read_counter(ADDRESS_SWAP_COUNT, swaps);
+    read_counter(ADDRESS_RELEASE_COUNT, releases);
+    read_counter(ADDRESS_ACTIVE_CYCLES, active);
+    active_low = (unsettled_read_at < 0) ? 0 : unsettled_read_at - start_late - COUNTER_SLACK;
+    active_high = settled_cycle - start_early + COUNTER_SLACK;
+    if (direct + swaps != assigned) fail($sformatf("%s: %0d direct and %0d swaps for %0d assigned slots", label, direct, swaps, assigned));
+    if (releases != released) fail($sformatf("%s: RELEASE_COUNT %0d for %0d released slots", label, releases, released));
+    if (active < active_low || active > active_high) fail($sformatf("%s: ACTIVE_CYCLES %0d outside the %0d to %0d cycles that the bench saw", label, active, active_low, active_high));
+    note($sformatf("%s: direct %0d, swaps %0d, releases %0d, active cycles %0d of %0d to %0d", label, direct, swaps, releases, active, active_low, active_high));
   endtask
 
   // resets
@@ -833,12 +861,18 @@ module tsa_tb;
     measure_direct(12, active_large);
     direct_rate = real'(active_large - active_small) / real'(PORTS * 8);
 
-    // 75% load
+    // 75% load, counted from its first word
     restart_core();
     set_enable(1);
+    wait_settled(100000, settled_cycle);
+    clear_counters();
     clear_matrix(load);
     add_permutations(192, 0, 0, load);
+    first_take_cycle = -1;
     send_matrix(OP_SET, load);
+    wait_stream_idle();
+    wait_settled(200000, settled_cycle);
+    check_counters("load", PORTS * 192, 0, first_take_cycle - 1, first_take_cycle, settled_cycle);
     check_frame("load", 0, short_pairs);
 
     // update of 1,024 requests
@@ -865,6 +899,7 @@ module tsa_tb;
                    counters[0], counters[1], counters[2], counters[3], counters[4], counters[5]));
     if (counters[0] + counters[1] != 1024) fail($sformatf("update of 1024 slots counted %0d direct and %0d swaps", counters[0], counters[1]));
     if (counters[4] != 0) fail($sformatf("update released %0d slots", counters[4]));
+    check_counters("update", 1024, 0, first_take_cycle - 1, first_take_cycle, settled_cycle);
     check_frame("update", 1, short_pairs);
 
     // estimate of the same workload
@@ -1005,6 +1040,30 @@ module tsa_tb;
     check_frame("relieved", 0, short_pairs);
   endtask
 
+  // A lone pair on its input and output is its own only release candidate, so a diagonal of them is
+  // filled and released quickly. 130 slots a pair carry every counter past 4096.
+  task automatic release_diagonal();
+    longint enable_start;
+    longint enable_end;
+    longint settled_cycle;
+    clear_counters();
+    for (int k = 0; k < port_count; k++) send_op(OP_SET, k, k, 130);
+    wait_stream_idle();
+    core_cycles(64);
+    enable_start = cycle;
+    set_enable(1);
+    enable_end = cycle;
+    wait_settled(100000, settled_cycle);
+    check_counters("diagonal fill", PORTS * 130, 0, enable_start, enable_end, settled_cycle);
+
+    clear_counters();
+    first_take_cycle = -1;
+    for (int k = 0; k < port_count; k++) send_op(OP_SET, k, k, 0);
+    wait_stream_idle();
+    wait_settled(200000, settled_cycle);
+    check_counters("diagonal release", 0, PORTS * 130, first_take_cycle - 1, first_take_cycle, settled_cycle);
+  endtask
+
   // release
   task automatic test_release();
     int load[PORTS][PORTS];
@@ -1017,6 +1076,7 @@ module tsa_tb;
     int lowered;
     longint counter;
     strobe_run = 1;
+    release_diagonal();
     set_enable(1);
     clear_matrix(load);
     add_permutations(150, 0, 0, load);
@@ -1672,6 +1732,84 @@ module tsa_tb;
     review_core_reset_in_read();
   endtask
 
+  // pair of a near port and a far port, mirrored so that the near port is an output
+  task automatic set_near_pair(bit mirrored, int near, int far, int value);
+    if (mirrored) send_op(OP_SET, far, near, value);
+    else send_op(OP_SET, near, far, value);
+    settle(100000);
+  endtask
+
+  // A lone pair takes consecutive slots from the rotating priority, which stands at pointer. The steps
+  // below leave the hole port free only at slots hole to hole+width-1, where the far port is busy, and
+  // bring the priority back to pointer, above the hole. The last request then has no common free slot
+  // and its swap must find the hole port's free slot by wrapping past slot 255.
+  task automatic wrapped_swap(bit mirrored, int hole, int width, int near[2], int far[2], int pointer);
+    int wrapped;
+    int between;
+    wrapped = FRAME - pointer + hole;
+    between = pointer - hole - width;
+    set_near_pair(mirrored, near[0], far[0], wrapped);
+    set_near_pair(mirrored, near[1], far[1], width);
+    if (between > 0) set_near_pair(mirrored, near[0], far[1], between);
+    set_near_pair(mirrored, near[0], far[1], between + 1);
+  endtask
+
+  // wrapped free-slot searches
+  task automatic test_swaps();
+    frame_view live;
+    int near[2];
+    int far[2];
+    int next_port[2];
+    int pointer;
+    int hole;
+    int width;
+    bit mirrored;
+    int holes[$];
+    int hole_ports[$];
+    bit reached;
+    live = new();
+    strobe_run = 1;
+    set_enable(1);
+
+    // priority moved up by a lone pair from slot 0
+    pointer = rng.between(160, FRAME - 1);
+    send_op(OP_SET, PORTS - 1, PORTS - 1, pointer);
+    settle(100000);
+
+    // The first hole starts at slot 117, whose wrapped search needs the free prefix of slots 0 to 116, an
+    // uneven span of the find-first tree. The other holes are drawn.
+    next_port = '{0, 0};
+    for (int n = 0; n < swap_cases; n++) begin
+      mirrored = n[0];
+      width = (n == 0) ? 4 : rng.between(1, 6);
+      hole = (n == 0) ? 117 : rng.between(1, pointer - width);
+      for (int k = 0; k < 2; k++) begin
+        near[k] = next_port[mirrored] + k;
+        far[k] = next_port[!mirrored] + k;
+      end
+      next_port[0] += 2;
+      next_port[1] += 2;
+      if (mirrored) note($sformatf("output %0d free only at slots %0d to %0d, priority at slot %0d", near[0], hole, hole + width - 1, pointer));
+      else note($sformatf("input %0d free only at slots %0d to %0d, priority at slot %0d", near[0], hole, hole + width - 1, pointer));
+      wrapped_swap(mirrored, hole, width, near, far, pointer);
+      holes.push_back(hole);
+      hole_ports.push_back(mirrored ? PORTS + near[0] : near[0]);
+    end
+    check_frame_counts("wrapped swaps", live);
+
+    // the slots taken show whether the searches wrapped as intended
+    foreach (holes[n]) begin
+      reached = 0;
+      if (hole_ports[n] >= PORTS) begin
+        reached = live.rows[holes[n]][6 * (hole_ports[n] - PORTS) + 5];
+      end else begin
+        for (int j = 0; j < port_count; j++)
+          if (live.rows[holes[n]][6 * j + 5] && live.rows[holes[n]][6 * j +: 5] == 5'(hole_ports[n])) reached = 1;
+      end
+      if (!reached) note($sformatf("slot %0d stayed free at the hole port, so its search did not wrap to it", holes[n]));
+    end
+  endtask
+
   bit test_go = 0;
   bit test_finished = 0;
 
@@ -1687,7 +1825,7 @@ module tsa_tb;
     targets = new();
     estimator = new();
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    if (!(test_name inside {"workload", "resets", "oversub", "release", "commit", "backpressure", "review"})) begin
+    if (!(test_name inside {"workload", "resets", "oversub", "release", "commit", "backpressure", "review", "swaps"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -1750,6 +1888,14 @@ module tsa_tb;
     wait (test_go);
     if (test_name == "review") begin
       test_review();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "swaps") begin
+      test_swaps();
       test_finished = 1;
     end
   end
