@@ -13,6 +13,10 @@ What is visible at the ports is specified in the interface chapter. This
 chapter gives the organisation behind it, the clocking, the floorplan and
 the budgets from which the implementation is built.
 
+The RTL is frozen at ``FRAME`` = 256 as of commit ``66f37b6``, and the
+outline below is fixed at 52% utilisation over the L. Later changes go in as
+ECOs on the frozen design.
+
 Level and parameters
 --------------------
 
@@ -84,20 +88,20 @@ every field update is a read-modify-write and every macro path carries a 10%
 derate. The kit ships no model of fakeram7_64x256, and the project's own is
 ``macros/fakeram7_64x256.sv``.
 
-==================  =================  ============================================
-instances           macro              contents
-==================  =================  ============================================
-``u_req_mem``       fakeram7_64x256    word 2i+h holds pairs (i, 16h to 16h+15),
-                                       each as {allocated, target}
-``u_busy_in``       fakeram7_64x256    word i is input i's slot-busy map
-``u_busy_out``      fakeram7_64x256    word j is output j's slot-busy map
-``u_in_view_0..2``  fakeram_256x64     row s holds 32 input fields
-                                       {valid, output} of slot s
-``u_out_view_0..2`` fakeram_256x64     row s holds 32 output fields
-                                       {valid, input} of slot s
-``u_live_0..2``     fakeram_256x64     the committed out-view, read by the
-                                       readout
-==================  =================  ============================================
+===================  =================  ============================================
+instances            macro              contents
+===================  =================  ============================================
+``u_req_mem``        fakeram7_64x256    word 2i+h holds pairs (i, 16h to 16h+15),
+                                        each as {allocated, target}
+``u_busy_in``        fakeram7_64x256    word i is input i's slot-busy map
+``u_busy_out``       fakeram7_64x256    word j is output j's slot-busy map
+``u_in_view_0..2``   fakeram_256x64     row s holds 32 input fields
+                                        {valid, output} of slot s
+``u_out_view_0..2``  fakeram_256x64     row s holds 32 output fields
+                                        {valid, input} of slot s
+``u_live_0..2``      fakeram_256x64     the committed out-view, read by the
+                                        readout
+===================  =================  ============================================
 
 A 192-bit row is split over three macros, bits 63 to 0 in the first. The
 out-view row has the layout of ``xbar_cfg``.
@@ -364,3 +368,9 @@ that builds a frame it commits, reads every slot through strobes and checks
 that each row is a partial permutation, that each pair's slot count equals
 its allocated count, and that every pair is at its target unless its input
 or output is full. The runs are listed in the testbench's design file.
+
+Two mutants of the sign-off's draw survive every run. One inverts a bit of
+the scanner's blocked mask in its closing state, which is cleared before it
+is read again. The other inverts the reset value of the clock-gate enable of
+the busy-map write registers, which are loaded again with every busy-map
+write. Neither changes what the ports show.

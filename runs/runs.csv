@@ -13,3 +13,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 012,route,256,82.3,0.0,7.7,0,1,,,M6 strip on the south edge; global route reserve 25 % (15 % on M4 and M6); density 0.5; busy maps abutting; stops at the one marker in the ECO stage
 013,gds,256,86.3,0.0,5.0,0,0,4436.1,32297,same scripts with the 0.096 um gap between the busy maps and frozen RTL; sign-off slack electrical clocks pass
 014,signoff,256,118.4,0.0,3.8,0,98,4514.4,33518,first make signoff from a clean checkout of 6d71cad; 27 checks pass; drc fails on M4 spacing inside the memory cells of the GDS; record has no row yet
+015,signoff,256,118.4,0.0,3.8,0,0,4514.4,33518,make signoff from a clean checkout of 66f37b6; SIGNOFF PASS with 28 checks; own checks pass; figures recorded
