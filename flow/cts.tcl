@@ -121,23 +121,7 @@ detailed_placement
 # both modes at the slow and the fast corner, the memories' typical view in both
 # Port budgets count from the mean arrival of the built tree, so the constraints are read afresh. The first named mode
 # takes the place of the one read before the tree.
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach lib $::env(FAST_LIBS) {
-  read_liberty $lib
-}
-set slow_libs [lmap lib [get_libs {*_SS_* fakeram*}] {get_name $lib}]
-set fast_libs [lmap lib [get_libs {*_FF_* fakeram*}] {get_name $lib}]
-define_scene slow -mode func -liberty $slow_libs
-define_scene fast -mode func -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+source $::env(FLOW_DIR)/scenes.tcl
 estimate_parasitics -placement
 
 puts "cts: before repair"

@@ -135,7 +135,7 @@ export FAST_LIBS
 
 cts: $(FLOW_OUT)/5_1_cts.odb
 
-$(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
+$(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/cts
 	INPUT_ODB=$(FLOW_OUT)/4_3_place.odb REPORT_PREFIX=$(REPORTS)/cts/5_1_cts \
 	CTS_TREE_OPTIONS="$(CTS_TREE_OPTIONS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
@@ -145,7 +145,7 @@ $(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl $(SD
 # global routing, repair on its wires, fill and detailed routing
 route: $(FLOW_OUT)/5_2_route.odb
 
-$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/rcx_m7.rules &: $(call sums,$(FLOW_OUT)/5_1_cts.odb flow/route.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
+$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/rcx_m7.rules &: $(call sums,$(FLOW_OUT)/5_1_cts.odb flow/route.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/route
 	INPUT_ODB=$(FLOW_OUT)/5_1_cts.odb REPORT_PREFIX=$(REPORTS)/route/5_2_route RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \

@@ -2,23 +2,7 @@ source $::env(FLOW_DIR)/kit.tcl
 read_db $::env(INPUT_ODB)
 
 # both modes at the slow and the fast corner, the memories' typical view in both
-set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC)
-foreach lib $::env(FAST_LIBS) {
-  read_liberty $lib
-}
-set slow_libs [lmap lib [get_libs {*_SS_* fakeram*}] {get_name $lib}]
-set fast_libs [lmap lib [get_libs {*_FF_* fakeram*}] {get_name $lib}]
-define_scene slow -mode func -liberty $slow_libs
-define_scene fast -mode func -liberty $fast_libs
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+source $::env(FLOW_DIR)/scenes.tcl
 
 source $::env(KIT_DIR)/setRC.tcl
 source $::env(KIT_DIR)/routing_layers.tcl
