@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 92000
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -81,3 +81,19 @@ max = 2.0
 [[goal]]
 figure = "bench_readout_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "bench_release_update_cycles"
+max = 16000
+
+[[goal]]
+figure = "bench_mixed_update_cycles"
+max = 16000
+
+[[goal]]
+figure = "bench_walk_cycles_per_hop"
+max = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 34186
