@@ -198,11 +198,20 @@ pair:
   slot is free at both ends and by an alternating-path swap otherwise;
 * if allocated is below target and the input or the output has no free
   slot, counts the pair as blocked and moves on;
-* if allocated is above target, releases slots until the two are equal.
+* if allocated is above target, the pair is released down to its target by
+  a sweep of the frame, which runs before any short pair is served again.
+
+A sweep reads the frame row by row and, in each row, releases every slot of
+a pair that is still above its target when the row is read. Each such slot
+is cleared in the frame and in the pair's allocated count together. A pair
+is never released below the target that it had when its row was read. The
+sweep continues round the frame until no pair is above its target; then the
+allocator serves short pairs again from the first pair word.
 
 The allocator is settled, and STATUS bit 0 is 1, when it is enabled, no
-stream word or register write is pending, no operation is in flight and one
-complete round has found no pair to serve. Any change of a target clears
+stream word or register write is pending, no operation is in flight, no
+pair is above its target and one complete round has found no pair to
+serve. Any change of a target clears
 settled. Once settled, the allocator stays quiet until a target changes.
 
 A pair that is short is served within one round after its input and output
@@ -251,8 +260,15 @@ stream words or register writes to the       applied whole, in order; none is lo
 pair word that the allocator holds open      while the allocator serves that word
 target change and allocation of that pair    the allocator serves the new target in the same
                                              or the next round
-release against assignment                   never overlap; one operation at a time
-commit against allocation                    the commit waits for the end of the current pair
+release against assignment                   never overlap; the sweep runs while no pair
+                                             is held and no assignment is in flight
+stream word or register write during a       applied whole; a lowered pair is released in
+sweep                                        the same sweep or when the sweep next reaches
+                                             its slots
+enable cleared during a sweep                the sweep stops after the row in progress is
+                                             released and resumes when enable is set
+commit against allocation                    the commit waits for the end of the current pair,
+                                             or of the row in progress during a sweep
 readout against the commit copy              the readout has priority; the copy waits
 register read of a pair during allocation    returns the count as of the read, which may be
                                              one step behind the frame

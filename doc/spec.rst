@@ -13,9 +13,12 @@ What is visible at the ports is specified in the interface chapter. This
 chapter gives the organisation behind it, the clocking, the floorplan and
 the budgets from which the implementation is built.
 
-The RTL is frozen at ``FRAME`` = 256 as of commit ``66f37b6``, and the
-outline below is fixed at 52% utilisation over the L. Later changes go in as
-ECOs on the frozen design.
+The RTL was frozen at ``FRAME`` = 256 as of commit ``66f37b6``, and the
+outline below was fixed then at 52% utilisation over the L and is kept.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The release sweep is such a change: design review S2 showed
+that an update which lowers many pairs could not meet the update limit. It
+goes into the RTL itself and keeps the frozen outline.
 
 Level and parameters
 --------------------
@@ -126,7 +129,8 @@ module                     job
 ``tsa_scanner``            rounds over the pair words, pair choice
 ``tsa_slot_search``        busy-row caches, free-slot find-first
 ``tsa_find_first``         rotating-priority find-first
-``tsa_alloc_ctrl``         direct assignment, swap, release, write-back
+``tsa_alloc_ctrl``         direct assignment, swap, write-back
+``tsa_sweep``              over mask and release sweep
 ``tsa_walker``             alternating-path walk over four row caches
 ``tsa_commit``             copy of the out-view into the live table
 ``tsa_readout``            strobe, live read, ``xbar_cfg``
@@ -150,7 +154,7 @@ and starts again at the next target change.
 
 One operation at a time reaches the slot tables. The direct assignments of
 one pair are pipelined, but operations of different pairs, swaps and
-releases never overlap there, so a row is never read while a write of it is
+the release sweep never overlap there, so a row is never read while a write of it is
 in flight. Design review R4 is closed by this rule rather than by
 forwarding. The cost is a few cycles at each change of pair.
 
@@ -192,10 +196,8 @@ Path swap
   the vertex flops.
 
 Release
-  For a pair above its target, the candidates are the slots busy at both i
-  and j. Their in-view rows are read in turn, one every two cycles, until
-  field i holds j, and that edge is cleared in both views, both cached rows
-  and the count.
+  Slots above a target are released by a sweep of the frame, described
+  below, and not pair by pair. The scanner serves short pairs only.
 
 Oversubscription
   A short pair whose input or output is full is counted as blocked and
@@ -207,14 +209,66 @@ Rounds
   A round covers words 0 to 63 from word 0. A settled scanner writes back its
   last word and holds no open word until a target changes or enable is
   toggled, and then starts again at word 0. A waiting stream word clears
-  settled, and a register read does not. When enable falls, a direct run or
-  a release stops at once and a swap that has started finishes.
+  settled, and a register read does not. When enable falls, a direct run
+  stops at once, a swap that has started finishes, and a sweep stops after
+  the row release in progress. After a sweep the scanner starts a new round
+  at word 0.
 
 Target updates
   Stream words and register writes to the open word change the flop copy.
   To any other word they are read-modify-writes of ``u_req_mem``, which never
   overlap on one word. The open word is written back whole when the scanner
   leaves it, and it is the only copy of that word that may change meanwhile.
+
+Release sweep
+-------------
+
+The over mask holds one flop a pair, bit 32i + j, set while the pair's
+allocated count is above its target in ``u_req_mem``. Every write of a word
+of ``u_req_mem`` (a target write, the write-back of the open word, a count
+write of the sweep) loads the word's 16 bits of the mask in the next cycle
+from the data written, so the mask always describes the memory. The open
+word is not in the mask until it is written back.
+
+A sweep is needed while any mask bit is set or a pair of the open word is
+above its target. The scanner then finishes its current pair, writes back
+and closes its open word, and starts no new one. The sweep starts once no
+assignment or swap is in flight and the busy ports are idle. It first drops
+the busy-row caches: every cache change has already been written to memory
+in the next cycle, so dropping them loses nothing, and the next fetch after
+the sweep reads the rows that the sweep left (design review Q1). With the
+open word closed, every count and target lives in ``u_req_mem`` alone, and
+target writes and the sweep's count writes are all read-modify-writes of
+the one pipeline, which never overlaps two on one word (design review Q2).
+
+The sweep reads the in-view and out-view rows of slot s together, one row
+pair at a time, with s rotating from where the last sweep stopped. For each
+valid field (i, j) of the in-view row it looks up mask bit (i, j); for each
+valid field (j, i) of the out-view row it looks up the same bit. The hits
+of a row form one row release:
+
+* both view rows are written once, with the hit fields cleared;
+* for each hit, one every two cycles, bit s of busy row i and of busy row j
+  is cleared by a read-modify-write of each busy memory, and the pair's
+  allocated count is decremented by a read-modify-write of its word of
+  ``u_req_mem``;
+* the lookup of the next row waits until every count write of the row has
+  reached the mask, so a pair is never released below the target that it
+  had at its lookup. A row holds each input and each output once, so the
+  hits of one row never touch one busy row or one pair twice.
+
+A row release, once its view rows are written, completes on all five
+memories. Enable low and a commit pause stop the sweep only before the next
+row's read (design review Q3). A target write during a sweep only changes
+the mask; a pair that becomes over after the sweep has passed its slots is
+found when the sweep comes round to them. The sweep ends when the mask is
+clear and no count write is in flight. The scanner then starts a new round
+at word 0, in which short pairs are served, including pairs that were
+blocked before the releases made room at their input or output.
+
+The full flags follow every busy write, the sweep's included, so a pair
+blocked at a full port becomes eligible again as soon as a release frees
+one of its slots.
 
 Commit and readout
 ------------------
@@ -253,9 +307,23 @@ an empty frame, 32 pairs of 4 slots and 32 pairs of 12 slots, divided by the
 difference in slots, so that the per-pair and fixed costs cancel. Both are
 read from the ACTIVE_CYCLES register.
 
-Releases are served one slot at a time, and each release reads candidate
-rows until it finds the pair. At a 75% load a release reads about 70 rows,
-so an update that lowers many pairs takes longer than one that raises them.
+A sweep row without a hit costs about five cycles (read, capture, lookup),
+so a sweep of 256 rows with no hits costs about 1,300 cycles. A row release
+of k hits costs about 11 + 2k cycles: the view write, two cycles a hit on
+the busy ports and ``u_req_mem``, and the drain of the last count write
+into the mask. Target writes share the port of ``u_req_mem`` with the
+sweep's count writes, two port cycles each.
+
+The bench measures two more workloads from the same random 75% load. In
+the first, 1,024 requests each lower a pair by one slot; a sweep then finds
+about four hits a row, about 19 cycles a row and 4,900 cycles a sweep,
+while the stream and the count writes take about 4,100 cycles of the
+request memory port. In the second, 512 pairs are lowered by one and 512
+others raised by one in one interleaved stream: the lowered pairs are
+released by sweeps that run while the stream arrives, and the raised pairs
+are then served by the scanner at about ten cycles a pair. The reference
+model prints its cycle estimate for each of the three workloads, and the
+bench measures the real figures against the limit of 16,000 cycles.
 
 Timing plan
 -----------
