@@ -5,7 +5,7 @@ include flow/flow.mk
 include tb/tb.mk
 include checks/checks.mk
 include tools/equiv.mk
-include tools/poppy.mk
+include tools/simulation.mk
 
 SIGNOFF_CONFIG := signoff/tsa.toml
 SIGNOFF_OUT := build/signoff

@@ -22,3 +22,15 @@ OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 # options of the router's own clock tree and extraction commands
 CTS_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 EXTRACT_OPTIONS = -for_timing
+
+# design tools that the machine provides, each one failing the check when missing
+DESIGN_TOOLS = signoff gatesyn laypnr poppy eqcheck openroad verilator klayout tclsh
+
+.PHONY: tools-check
+
+tools-check:
+	@missing=0; \
+	for tool in $(DESIGN_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	exit $$missing
