@@ -14,6 +14,7 @@
     "rtl/tsa_slot_search.sv",
     "rtl/tsa_walker.sv",
     "rtl/tsa_alloc_ctrl.sv",
+    "rtl/tsa_sweep.sv",
     "rtl/tsa_allocator.sv",
     "rtl/tsa_commit.sv",
     "rtl/tsa_readout.sv",

@@ -9,29 +9,22 @@ module tsa_alloc_ctrl #(
 
   input  logic              op_valid,
   output logic              op_ready,
-  input  logic              op_release,
   input  logic [3:0]        op_pair,
   input  logic [4:0]        op_input,
   input  logic [4:0]        op_output,
   input  logic [15:0]       pair_short,
-  input  logic [15:0]       pair_over,
   output logic              op_blocked,
   output logic [3:0]        blocked_pair,
   output logic              idle,
 
   output logic              count_inc,
-  output logic              count_dec,
   output logic [3:0]        count_pair,
 
   output logic              fetch,
   output logic [4:0]        fetch_input,
   output logic [4:0]        fetch_output,
-  output logic              release_mode,
   output logic              take_direct,
-  output logic              take_candidate,
   output logic              take_swap,
-  output logic              clear_slot,
-  output logic [SLOT_W-1:0] clear_index,
   output logic              toggle_start,
   output logic              toggle_input_side,
   output logic [4:0]        toggle_port,
@@ -47,7 +40,6 @@ module tsa_alloc_ctrl #(
   output logic [SLOT_W-1:0] read_slot,
   output logic              write_issue,
   output logic              write_from_b,
-  output logic              write_clear,
   output logic [SLOT_W-1:0] write_slot,
   output logic [4:0]        edit_input,
   output logic [4:0]        edit_output,
@@ -57,13 +49,11 @@ module tsa_alloc_ctrl #(
   input  logic              hop,
   input  logic              end_on_input,
   input  logic [4:0]        end_port,
-  input  logic              edge_match,
 
   output logic              ev_direct,
   output logic              ev_swap,
   output logic              ev_hop,
-  output logic              ev_walk,
-  output logic              ev_release
+  output logic              ev_walk
 );
 
   typedef enum logic [3:0] {
@@ -85,62 +75,36 @@ module tsa_alloc_ctrl #(
   state_t            state;
   state_t            state_next;
 
-  logic              current_release;
   logic [3:0]        current_pair;
   logic [4:0]        current_input;
   logic [4:0]        current_output;
   logic              need_assign;
-  logic              need_release;
   logic              finishing;
   logic              blocked;
   logic              accept;
   logic              search_allowed;
   logic              pipe_busy;
-  logic              release_first;
-  logic              release_exhausted;
-  logic [SLOT_W-1:0] release_origin;
-  logic [SLOT_W-1:0] release_last_distance;
-  logic [SLOT_W:0]   distance_raw;
-  logic [SLOT_W-1:0] candidate_distance;
-  logic              candidate_wrapped;
-  logic              candidate_issue;
-  logic              release_hit;
   logic              swap_state;
   logic              end_on_input_held;
   logic [4:0]        end_port_held;
 
-  // direct and release slot pipeline
+  // direct slot pipeline
   logic              search_valid;
-  logic              search_release;
   logic              read_valid;
-  logic              read_release;
   logic [SLOT_W-1:0] read_stage_slot;
   logic [4:0]        read_input;
   logic [4:0]        read_output;
   logic              capture_valid;
-  logic              capture_release;
   logic [SLOT_W-1:0] capture_slot;
   logic [4:0]        capture_input;
   logic [4:0]        capture_output;
   logic              modify_valid;
-  logic              modify_release;
   logic [SLOT_W-1:0] modify_slot;
   logic [4:0]        modify_input;
   logic [4:0]        modify_output;
 
   assign need_assign = enable && pair_short[current_pair];
-  assign need_release = enable && pair_over[current_pair];
   assign pipe_busy = search_valid || read_valid || capture_valid || modify_valid;
-
-  // Release candidates are taken in rotating order from the first one. A
-  // candidate at or behind the last one taken has wrapped around and is
-  // dropped, so that no slot is read twice while its first read is in flight.
-  // A pair whose target fell again after a candidate was passed ends its
-  // operation there and is picked again by the scanner.
-  assign distance_raw = {1'b0, slot} - {1'b0, release_origin};
-  assign candidate_distance = distance_raw[SLOT_W] ? SLOT_W'(distance_raw + (SLOT_W+1)'(FRAME)) : distance_raw[SLOT_W-1:0];
-  assign candidate_wrapped = search_valid && search_release && !release_first && (candidate_distance <= release_last_distance);
-  assign candidate_issue = search_valid && !candidate_wrapped;
 
   // A search issues its read one cycle later and its write five cycles
   // later. Keeping searches off the cycles after a search or a capture keeps
@@ -150,7 +114,6 @@ module tsa_alloc_ctrl #(
   // search step
   always_comb begin
     take_direct = 1'b0;
-    take_candidate = 1'b0;
     take_swap = 1'b0;
     blocked = 1'b0;
     finishing = 1'b0;
@@ -166,13 +129,7 @@ module tsa_alloc_ctrl #(
         state_next = SEARCH;
       end
       SEARCH: begin
-        if (current_release) begin
-          if (!need_release || release_exhausted || candidate_wrapped || !found_common) begin
-            finishing = !pipe_busy;
-          end else begin
-            take_candidate = search_allowed;
-          end
-        end else if (!need_assign) begin
+        if (!need_assign) begin
           finishing = 1'b1;
         end else if (found_common) begin
           take_direct = search_allowed;
@@ -230,42 +187,21 @@ module tsa_alloc_ctrl #(
   assign fetch = accept;
   assign fetch_input = op_input;
   assign fetch_output = op_output;
-  assign release_mode = current_release;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state <= IDLE;
-      current_release <= 1'b0;
       current_pair <= '0;
       current_input <= '0;
       current_output <= '0;
-      release_first <= 1'b1;
-      release_exhausted <= 1'b0;
-      release_origin <= '0;
-      release_last_distance <= '0;
       end_on_input_held <= 1'b0;
       end_port_held <= '0;
     end else begin
       state <= state_next;
       if (accept) begin
-        current_release <= op_release;
         current_pair <= op_pair;
         current_input <= op_input;
         current_output <= op_output;
-      end
-      if (accept) begin
-        release_first <= 1'b1;
-        release_exhausted <= 1'b0;
-      end else if (search_valid && search_release) begin
-        release_first <= 1'b0;
-        if (release_first) begin
-          release_origin <= slot;
-          release_last_distance <= '0;
-        end else if (candidate_wrapped) begin
-          release_exhausted <= 1'b1;
-        end else begin
-          release_last_distance <= candidate_distance;
-        end
       end
       if (state == SWAP_WALK && walk_end) begin
         end_on_input_held <= end_on_input;
@@ -278,49 +214,40 @@ module tsa_alloc_ctrl #(
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       search_valid <= 1'b0;
-      search_release <= 1'b0;
       read_valid <= 1'b0;
-      read_release <= 1'b0;
       read_stage_slot <= '0;
       read_input <= '0;
       read_output <= '0;
       capture_valid <= 1'b0;
-      capture_release <= 1'b0;
       capture_slot <= '0;
       capture_input <= '0;
       capture_output <= '0;
       modify_valid <= 1'b0;
-      modify_release <= 1'b0;
       modify_slot <= '0;
       modify_input <= '0;
       modify_output <= '0;
     end else begin
-      search_valid <= take_direct || take_candidate;
-      search_release <= take_candidate;
-      read_valid <= candidate_issue;
-      read_release <= search_release;
+      search_valid <= take_direct;
+      read_valid <= search_valid;
       read_stage_slot <= slot;
       read_input <= current_input;
       read_output <= current_output;
       capture_valid <= read_valid;
-      capture_release <= read_release;
       capture_slot <= read_stage_slot;
       capture_input <= read_input;
       capture_output <= read_output;
       modify_valid <= capture_valid;
-      modify_release <= capture_release;
       modify_slot <= capture_slot;
       modify_input <= capture_input;
       modify_output <= capture_output;
     end
   end
 
-  assign release_hit = modify_valid && modify_release && edge_match && need_release;
   assign swap_state = state inside {SWAP_READ_A, SWAP_READ_B, SWAP_CAPTURE_A, SWAP_CAPTURE_B, SWAP_WALK, SWAP_WRITE_A, SWAP_WRITE_B, SWAP_TOGGLE_DATA, SWAP_TOGGLE_FLIP};
 
   // view row accesses
   always_comb begin
-    read_issue = candidate_issue || (state == SWAP_READ_A) || (state == SWAP_READ_B);
+    read_issue = search_valid || (state == SWAP_READ_A) || (state == SWAP_READ_B);
     read_into_b = (state == SWAP_READ_B);
     read_slot = slot;
     if (state == SWAP_READ_A) begin
@@ -332,14 +259,12 @@ module tsa_alloc_ctrl #(
   end
 
   always_comb begin
-    write_issue = (modify_valid && !modify_release) || release_hit || (state == SWAP_WRITE_A) || (state == SWAP_WRITE_B);
+    write_issue = modify_valid || (state == SWAP_WRITE_A) || (state == SWAP_WRITE_B);
     write_from_b = (state == SWAP_WRITE_B);
-    write_clear = modify_release;
     write_slot = modify_slot;
     edit_input = modify_input;
     edit_output = modify_output;
     if (swap_state) begin
-      write_clear = 1'b0;
       write_slot = (state == SWAP_WRITE_B) ? slot_b : slot_a;
       edit_input = current_input;
       edit_output = current_output;
@@ -349,15 +274,11 @@ module tsa_alloc_ctrl #(
   assign walk_start = (state == SWAP_CAPTURE_B);
   assign walk_output = current_output;
 
-  assign clear_slot = release_hit;
-  assign clear_index = modify_slot;
-
   assign toggle_start = (state == SWAP_WRITE_A);
   assign toggle_input_side = end_on_input_held;
   assign toggle_port = end_port_held;
 
   assign count_inc = take_direct || take_swap;
-  assign count_dec = release_hit;
   assign count_pair = current_pair;
 
   assign idle = (state == IDLE) && !pipe_busy;
@@ -371,7 +292,6 @@ module tsa_alloc_ctrl #(
       ev_swap <= 1'b0;
       ev_hop <= 1'b0;
       ev_walk <= 1'b0;
-      ev_release <= 1'b0;
     end else begin
       op_blocked <= blocked;
       blocked_pair <= current_pair;
@@ -379,23 +299,20 @@ module tsa_alloc_ctrl #(
       ev_swap <= take_swap;
       ev_hop <= (state == SWAP_WALK) && hop;
       ev_walk <= swap_state;
-      ev_release <= release_hit;
     end
   end
 
   // slot table hazards
   always_ff @(posedge clk) begin
     if (srst_n) begin
-      assert (!(candidate_issue && read_valid && slot == read_stage_slot))
+      assert (!(search_valid && read_valid && slot == read_stage_slot))
         else $error("slot read while its write is in flight");
-      assert (!(candidate_issue && capture_valid && slot == capture_slot))
+      assert (!(search_valid && capture_valid && slot == capture_slot))
         else $error("slot read while its write is in flight");
-      assert (!(candidate_issue && modify_valid && slot == modify_slot))
+      assert (!(search_valid && modify_valid && slot == modify_slot))
         else $error("slot read while its write is in flight");
       assert (!((state == SWAP_READ_A) && (read_valid || capture_valid || modify_valid)))
         else $error("path swap started with slot writes in flight");
-      assert (!(state == SEARCH && current_release && need_release && !found_common))
-        else $error("pair %0d over its target without a slot", current_pair);
     end
   end
 

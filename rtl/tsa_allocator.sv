@@ -84,29 +84,46 @@ module tsa_allocator #(
   // operation handoff
   logic              op_valid;
   logic              op_ready;
-  logic              op_release;
   logic [3:0]        op_pair;
   logic [4:0]        op_input;
   logic [4:0]        op_output;
   logic [15:0]       pair_short;
-  logic [15:0]       pair_over;
+  logic              open_over;
+  logic              scanner_idle;
   logic              op_blocked;
   logic [3:0]        blocked_pair;
   logic              alloc_idle;
   logic              count_inc;
-  logic              count_dec;
   logic [3:0]        count_pair;
+
+  // release sweep
+  logic              sweep_needed;
+  logic              sweep_hold;
+  logic              sweep_at_rest;
+  logic              engine_idle;
+  logic              invalidate;
+  logic              sweep_view_read;
+  logic              sweep_view_write;
+  logic [SLOT_W-1:0] sweep_slot;
+  logic [31:0]       sweep_in_hit;
+  logic [31:0]       sweep_out_hit;
+  logic [191:0]      row_in;
+  logic [191:0]      row_out;
+  logic              sweep_busy_issue;
+  logic [4:0]        sweep_busy_input;
+  logic [4:0]        sweep_busy_output;
+  logic              release_valid;
+  logic              release_ready;
+  logic [4:0]        release_input;
+  logic [4:0]        release_output;
+  logic              release_in_flight;
 
   // slot search control
   logic              fetch;
   logic [4:0]        fetch_input;
   logic [4:0]        fetch_output;
-  logic              release_mode;
   logic              take_direct;
-  logic              take_candidate;
   logic              take_swap;
-  logic              clear_slot;
-  logic [SLOT_W-1:0] clear_index;
   logic              toggle_start;
   logic              toggle_input_side;
   logic [4:0]        toggle_port;
@@ -129,7 +146,6 @@ module tsa_allocator #(
   logic [SLOT_W-1:0] read_slot;
   logic              write_issue;
   logic              write_from_b;
-  logic              write_clear;
   logic [SLOT_W-1:0] write_slot;
   logic [4:0]        edit_input;
   logic [4:0]        edit_output;
@@ -139,7 +155,6 @@ module tsa_allocator #(
   logic              hop;
   logic              end_on_input;
   logic [4:0]        end_port;
-  logic              edge_match;
   logic              views_idle;
 
   tsa_req_table u_req_table (
@@ -171,8 +186,12 @@ module tsa_allocator #(
     .target_changed (target_changed),
     .write_pending  (write_pending),
     .count_inc      (count_inc),
-    .count_dec      (count_dec),
     .count_pair     (count_pair),
+    .release_valid  (release_valid),
+    .release_ready  (release_ready),
+    .release_input  (release_input),
+    .release_output (release_output),
+    .release_in_flight (release_in_flight),
     .req_ce         (req_ce),
     .req_we         (req_we),
     .req_addr       (req_addr),
@@ -186,6 +205,8 @@ module tsa_allocator #(
     .init_done          (init_done),
     .enable             (enable),
     .pause_req          (pause_req),
+    .sweep_needed       (sweep_needed),
+    .sweep_hold         (sweep_hold),
     .open_valid         (open_valid),
     .open_index         (open_index),
     .open_word          (open_word),
@@ -202,15 +223,15 @@ module tsa_allocator #(
     .cached_input_full  (cached_input_full),
     .op_valid           (op_valid),
     .op_ready           (op_ready),
-    .op_release         (op_release),
     .op_pair            (op_pair),
     .op_input           (op_input),
     .op_output          (op_output),
     .pair_short         (pair_short),
-    .pair_over          (pair_over),
+    .open_over          (open_over),
+    .idle               (scanner_idle),
     .op_blocked         (op_blocked),
     .blocked_pair       (blocked_pair),
-    .count_change       (count_inc || count_dec),
+    .count_change       (count_inc),
     .settled_state      (settled_state),
     .ev_blocked         (ev_blocked),
     .ev_round_end       (ev_round_end)
@@ -225,27 +246,20 @@ module tsa_allocator #(
     .enable            (enable),
     .op_valid          (op_valid),
     .op_ready          (op_ready),
-    .op_release        (op_release),
     .op_pair           (op_pair),
     .op_input          (op_input),
     .op_output         (op_output),
     .pair_short        (pair_short),
-    .pair_over         (pair_over),
     .op_blocked        (op_blocked),
     .blocked_pair      (blocked_pair),
     .idle              (alloc_idle),
     .count_inc         (count_inc),
-    .count_dec         (count_dec),
     .count_pair        (count_pair),
     .fetch             (fetch),
     .fetch_input       (fetch_input),
     .fetch_output      (fetch_output),
-    .release_mode      (release_mode),
     .take_direct       (take_direct),
-    .take_candidate    (take_candidate),
     .take_swap         (take_swap),
-    .clear_slot        (clear_slot),
-    .clear_index       (clear_index),
     .toggle_start      (toggle_start),
     .toggle_input_side (toggle_input_side),
     .toggle_port       (toggle_port),
@@ -260,7 +274,6 @@ module tsa_allocator #(
     .read_slot         (read_slot),
     .write_issue       (write_issue),
     .write_from_b      (write_from_b),
-    .write_clear       (write_clear),
     .write_slot        (write_slot),
     .edit_input        (edit_input),
     .edit_output       (edit_output),
@@ -270,12 +283,10 @@ module tsa_allocator #(
     .hop               (hop),
     .end_on_input      (end_on_input),
     .end_port          (end_port),
-    .edge_match        (edge_match),
     .ev_direct         (ev_direct),
     .ev_swap           (ev_swap),
     .ev_hop            (ev_hop),
-    .ev_walk           (ev_walk),
-    .ev_release        (ev_release)
+    .ev_walk           (ev_walk)
   );
 
   tsa_slot_search #(
@@ -287,12 +298,13 @@ module tsa_allocator #(
     .fetch              (fetch),
     .fetch_input        (fetch_input),
     .fetch_output       (fetch_output),
-    .release_mode       (release_mode),
     .take_direct        (take_direct),
-    .take_candidate     (take_candidate),
     .take_swap          (take_swap),
-    .clear_slot         (clear_slot),
-    .clear_index        (clear_index),
+    .invalidate         (invalidate),
+    .sweep_issue        (sweep_busy_issue),
+    .sweep_input        (sweep_busy_input),
+    .sweep_output       (sweep_busy_output),
+    .sweep_slot         (sweep_slot),
     .toggle_start       (toggle_start),
     .toggle_input_side  (toggle_input_side),
     .toggle_port        (toggle_port),
@@ -331,7 +343,6 @@ module tsa_allocator #(
     .read_slot      (read_slot),
     .write_issue    (write_issue),
     .write_from_b   (write_from_b),
-    .write_clear    (write_clear),
     .write_slot     (write_slot),
     .edit_input     (edit_input),
     .edit_output    (edit_output),
@@ -341,7 +352,13 @@ module tsa_allocator #(
     .hop            (hop),
     .end_on_input   (end_on_input),
     .end_port       (end_port),
-    .edge_match     (edge_match),
+    .sweep_read     (sweep_view_read),
+    .sweep_write    (sweep_view_write),
+    .sweep_slot     (sweep_slot),
+    .sweep_in_clear (sweep_in_hit),
+    .sweep_out_clear(sweep_out_hit),
+    .row_in         (row_in),
+    .row_out        (row_out),
     .views_idle     (views_idle),
     .in_view_ce     (in_view_ce),
     .in_view_we     (in_view_we),
@@ -355,6 +372,44 @@ module tsa_allocator #(
     .out_view_rdata (out_view_rdata)
   );
 
+  assign engine_idle = scanner_idle && alloc_idle && views_idle && busy_ports_idle;
+
+  tsa_sweep #(
+    .FRAME (FRAME)
+  ) u_sweep (
+    .clk             (clk),
+    .srst_n          (srst_n),
+    .init_done       (init_done),
+    .enable          (enable),
+    .pause_req       (pause_req),
+    .req_ce          (req_ce),
+    .req_we          (req_we),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .open_over       (open_over),
+    .engine_idle     (engine_idle),
+    .sweep_needed    (sweep_needed),
+    .sweep_hold      (sweep_hold),
+    .at_rest         (sweep_at_rest),
+    .invalidate      (invalidate),
+    .view_read       (sweep_view_read),
+    .view_write      (sweep_view_write),
+    .view_slot       (sweep_slot),
+    .in_hit          (sweep_in_hit),
+    .out_hit         (sweep_out_hit),
+    .row_in          (row_in),
+    .row_out         (row_out),
+    .busy_issue      (sweep_busy_issue),
+    .busy_input      (sweep_busy_input),
+    .busy_output     (sweep_busy_output),
+    .count_valid     (release_valid),
+    .count_ready     (release_ready),
+    .count_input     (release_input),
+    .count_output    (release_output),
+    .count_in_flight (release_in_flight),
+    .ev_release      (ev_release)
+  );
+
   // The commit copy owns the out-view while paused. Target updates and
   // register port accesses go on in the request memory, because the scanner
   // holds its word and starts no operation until the pause ends.
@@ -363,8 +418,8 @@ module tsa_allocator #(
       settled <= 1'b0;
       paused <= 1'b0;
     end else begin
-      settled <= enable && settled_state && !target_changed && !upd_valid && !write_pending && alloc_idle && views_idle && busy_ports_idle;
-      paused <= pause_req && alloc_idle && views_idle && busy_ports_idle;
+      settled <= enable && settled_state && !target_changed && !upd_valid && !write_pending && alloc_idle && views_idle && busy_ports_idle && !sweep_hold;
+      paused <= pause_req && alloc_idle && views_idle && busy_ports_idle && sweep_at_rest;
     end
   end
 

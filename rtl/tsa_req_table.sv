@@ -31,8 +31,13 @@ module tsa_req_table (
   output logic          write_pending,
 
   input  logic          count_inc,
-  input  logic          count_dec,
   input  logic [3:0]    count_pair,
+
+  input  logic          release_valid,
+  output logic          release_ready,
+  input  logic [4:0]    release_input,
+  input  logic [4:0]    release_output,
+  output logic          release_in_flight,
 
   output logic          req_ce,
   output logic          req_we,
@@ -83,6 +88,7 @@ module tsa_req_table (
   logic [7:0]    present_value;
   logic          present_read_only;
   logic          present_from_pair;
+  logic          present_release;
   logic          data_valid;
   logic [5:0]    data_word;
   logic [3:0]    data_slot;
@@ -90,6 +96,7 @@ module tsa_req_table (
   logic [7:0]    data_value;
   logic          data_read_only;
   logic          data_from_pair;
+  logic          data_release;
   logic          modify_valid;
   logic [5:0]    modify_word;
   logic [3:0]    modify_slot;
@@ -97,6 +104,7 @@ module tsa_req_table (
   logic [7:0]    modify_value;
   logic          modify_read_only;
   logic          modify_from_pair;
+  logic          modify_release;
   logic [255:0]  read_word;
   logic [15:0]   modify_field;
   logic [15:0]   open_field;
@@ -117,16 +125,21 @@ module tsa_req_table (
   logic          upd_open;
   logic          upd_start;
   logic          upd_accept;
+  logic [5:0]    release_word;
+  logic          release_word_blocked;
+  logic          release_start;
 
   assign pair_word = pair_pending_index[9:4];
   assign pair_slot = pair_pending_index[3:0];
   assign upd_word = {upd_input, upd_output[4]};
   assign upd_slot = upd_output[3:0];
+  assign release_word = {release_input, release_output[4]};
 
   // A read-modify-write must not overlap another one on the same word, and
   // must not start on a word that the scanner is loading or about to load.
   assign load_word_in_flight = (present_valid && present_word == load_word) || (data_valid && data_word == load_word) || (modify_valid && modify_word == load_word);
   assign pair_word_blocked = (present_valid && present_word == pair_word) || (data_valid && data_word == pair_word) || (modify_valid && modify_word == pair_word) || (loading && open_index == pair_word) || (load_request && load_word == pair_word);
+  assign release_word_blocked = (present_valid && present_word == release_word) || (data_valid && data_word == release_word) || (modify_valid && modify_word == release_word);
   assign upd_word_blocked = (present_valid && present_word == upd_word) || (data_valid && data_word == upd_word) || (modify_valid && modify_word == upd_word) || (loading && open_index == upd_word) || (load_request && load_word == upd_word);
 
   // port arbitration
@@ -140,11 +153,17 @@ module tsa_req_table (
   assign close_write = close_grant && close_needs_port;
   assign load_grant = load_request && !write_due && !close_write && !load_word_in_flight;
   assign port_taken = write_due || close_write || load_grant;
-  assign pair_start = pair_pending && !pair_open && !port_taken && !pair_word_blocked && !(open_valid && open_index == pair_word);
-  assign upd_start = upd_change && !(open_valid && open_index == upd_word) && !port_taken && !pair_start && !upd_word_blocked;
+
+  // Count writes of the release sweep go first. The sweep runs only while no
+  // word is open, so they never meet the open word.
+  assign release_ready = init_done && !port_taken && !release_word_blocked;
+  assign release_start = release_valid && release_ready;
+  assign pair_start = pair_pending && !pair_open && !port_taken && !release_start && !pair_word_blocked && !(open_valid && open_index == pair_word);
+  assign upd_start = upd_change && !(open_valid && open_index == upd_word) && !port_taken && !release_start && !pair_start && !upd_word_blocked;
   assign upd_ready = init_done && (!upd_valid || !upd_change || upd_open || upd_start);
   assign upd_accept = upd_valid && upd_ready;
 
+  assign release_in_flight = (present_valid && present_release) || (data_valid && data_release) || (modify_valid && modify_release);
   assign pair_in_flight = (present_valid && present_from_pair) || (data_valid && data_from_pair) || (modify_valid && modify_from_pair);
   assign pair_ready = init_done && !pair_pending && !pair_in_flight;
 
@@ -167,8 +186,6 @@ module tsa_req_table (
     for (int k = 0; k < 16; k++) begin
       if (count_inc && count_pair == 4'(k)) begin
         open_word_next[16*k+8 +: 8] = open_word[16*k+8 +: 8] + 8'd1;
-      end else if (count_dec && count_pair == 4'(k)) begin
-        open_word_next[16*k+8 +: 8] = open_word[16*k+8 +: 8] - 8'd1;
       end
     end
     if (load_data) begin
@@ -176,7 +193,7 @@ module tsa_req_table (
     end
   end
 
-  assign open_enable = load_data || pair_open_write || (upd_open && upd_accept) || count_inc || count_dec;
+  assign open_enable = load_data || pair_open_write || (upd_open && upd_accept) || count_inc;
 
   tsa_icg u_open_icg (
     .clk         (clk),
@@ -246,6 +263,7 @@ module tsa_req_table (
       present_value <= '0;
       present_read_only <= 1'b0;
       present_from_pair <= 1'b0;
+      present_release <= 1'b0;
       data_valid <= 1'b0;
       data_word <= '0;
       data_slot <= '0;
@@ -253,6 +271,7 @@ module tsa_req_table (
       data_value <= '0;
       data_read_only <= 1'b0;
       data_from_pair <= 1'b0;
+      data_release <= 1'b0;
       modify_valid <= 1'b0;
       modify_word <= '0;
       modify_slot <= '0;
@@ -260,9 +279,18 @@ module tsa_req_table (
       modify_value <= '0;
       modify_read_only <= 1'b0;
       modify_from_pair <= 1'b0;
+      modify_release <= 1'b0;
     end else begin
-      present_valid <= pair_start || (upd_start && upd_accept);
-      if (pair_start) begin
+      present_valid <= release_start || pair_start || (upd_start && upd_accept);
+      present_release <= release_start;
+      if (release_start) begin
+        present_word <= release_word;
+        present_slot <= release_output[3:0];
+        present_op <= OP_NONE;
+        present_value <= '0;
+        present_read_only <= 1'b0;
+        present_from_pair <= 1'b0;
+      end else if (pair_start) begin
         present_word <= pair_word;
         present_slot <= pair_slot;
         present_op <= OP_SET;
@@ -284,6 +312,7 @@ module tsa_req_table (
       data_value <= present_value;
       data_read_only <= present_read_only;
       data_from_pair <= present_from_pair;
+      data_release <= present_release;
       modify_valid <= data_valid;
       modify_word <= data_word;
       modify_slot <= data_slot;
@@ -291,6 +320,7 @@ module tsa_req_table (
       modify_value <= data_value;
       modify_read_only <= data_read_only;
       modify_from_pair <= data_from_pair;
+      modify_release <= data_release;
     end
   end
 
@@ -318,7 +348,9 @@ module tsa_req_table (
   always_comb begin
     modify_result = read_word;
     for (int k = 0; k < 16; k++) begin
-      if (modify_slot == 4'(k)) begin
+      if (modify_slot == 4'(k) && modify_release) begin
+        modify_result[16*k+8 +: 8] = read_word[16*k+8 +: 8] - 8'd1;
+      end else if (modify_slot == 4'(k)) begin
         modify_result[16*k +: 8] = updated_target(modify_op, read_word[16*k +: 8], modify_value);
       end
     end
@@ -331,7 +363,7 @@ module tsa_req_table (
       req_we <= 1'b0;
       req_addr <= '0;
     end else begin
-      req_ce <= write_due || close_write || load_grant || pair_start || (upd_start && upd_accept);
+      req_ce <= write_due || close_write || load_grant || release_start || pair_start || (upd_start && upd_accept);
       req_we <= write_due || close_write;
       if (write_due) begin
         req_addr <= modify_word;
@@ -339,6 +371,8 @@ module tsa_req_table (
         req_addr <= open_index;
       end else if (load_grant) begin
         req_addr <= load_word;
+      end else if (release_start) begin
+        req_addr <= release_word;
       end else if (pair_start) begin
         req_addr <= pair_word;
       end else if (upd_start) begin
@@ -376,10 +410,14 @@ module tsa_req_table (
     if (srst_n) begin
       assert (!(load_grant && open_valid && !close_grant))
         else $error("request word loaded while another is open");
-      assert (!(write_due && (close_write || load_grant || pair_start || upd_start)))
+      assert (!(write_due && (close_write || load_grant || release_start || pair_start || upd_start)))
         else $error("request port taken twice");
-      assert (!(close_request && (count_inc || count_dec)))
+      assert (!(close_request && count_inc))
         else $error("count changed while its word is closed");
+      assert (!(release_start && (open_valid || loading)))
+        else $error("count released while a word is open");
+      assert (!(modify_valid && modify_release && modify_field[15:8] == 8'd0))
+        else $error("count released below zero");
     end
   end
 

@@ -4,6 +4,8 @@ module tsa_scanner (
   input  logic          init_done,
   input  logic          enable,
   input  logic          pause_req,
+  input  logic          sweep_needed,
+  input  logic          sweep_hold,
 
   input  logic          open_valid,
   input  logic [5:0]    open_index,
@@ -23,12 +25,12 @@ module tsa_scanner (
 
   output logic          op_valid,
   input  logic          op_ready,
-  output logic          op_release,
   output logic [3:0]    op_pair,
   output logic [4:0]    op_input,
   output logic [4:0]    op_output,
   output logic [15:0]   pair_short,
-  output logic [15:0]   pair_over,
+  output logic          open_over,
+  output logic          idle,
   input  logic          op_blocked,
   input  logic [3:0]    blocked_pair,
   input  logic          count_change,
@@ -51,6 +53,7 @@ module tsa_scanner (
   logic         change_now;
   logic [15:0]  blocked_mask;
   logic [15:0]  blocked_now;
+  logic [15:0]  pair_over;
   logic [3:0]   pick_pointer;
   logic [15:0]  pick_priority;
   logic [15:0]  pick_grant;
@@ -88,11 +91,12 @@ module tsa_scanner (
     blocked_now[blocked_pair] = op_blocked;
   end
 
-  assign serve = pair_over | (pair_short & ~output_is_full & {16{!input_is_full}} & ~blocked_mask & ~blocked_now);
+  assign open_over = open_valid && (|pair_over);
+  assign serve = pair_short & ~output_is_full & {16{!input_is_full}} & ~blocked_mask & ~blocked_now;
   assign report = pair_short & (output_is_full | {16{input_is_full}}) & ~blocked_mask & ~blocked_now;
   assign report_lowest = report & (~report + 16'd1);
 
-  assign scanning = (state == SCAN) && open_valid && enable && !pause_req;
+  assign scanning = (state == SCAN) && open_valid && enable && !pause_req && !sweep_needed;
 
   // rotating pair priority
   always_comb begin
@@ -111,17 +115,19 @@ module tsa_scanner (
   );
 
   assign op_valid = scanning && pick_found;
-  assign op_release = |(pick_grant & pair_over);
   assign op_input = word_input;
   assign op_output = {word_half, op_pair};
   assign accept = op_valid && op_ready;
 
-  assign word_done = scanning && !pick_found && !(|report) && !op_blocked && op_ready;
+  // A pair above its target ends the word, so that the sweep finds the word
+  // written back and closed.
+  assign word_done = ((scanning && !pick_found && !(|report)) || ((state == SCAN) && open_valid && sweep_needed)) && !op_blocked && op_ready;
 
   // A clean word is closed in the same cycle as the next word is loaded.
   // The last word of a round is not, because the round may settle there.
   assign close_request = (state == CLOSE) && !pause_req;
-  assign load_request = ((state == LOAD) || ((state == CLOSE) && (word != 6'd63))) && !pause_req;
+  assign load_request = ((state == LOAD) || ((state == CLOSE) && (word != 6'd63))) && !pause_req && !sweep_needed;
+  assign idle = (state == IDLE);
   assign load_word = (state == CLOSE) ? word + 1'b1 : word;
 
   assign change_now = target_changed || count_change || !enable;
@@ -148,7 +154,7 @@ module tsa_scanner (
       end
       unique case (state)
         IDLE: begin
-          if (init_done && enable && !settled_state && !pause_req) begin
+          if (init_done && enable && !settled_state && !pause_req && !sweep_hold) begin
             state <= LOAD;
             word <= '0;
             round_clean <= !change_now;
@@ -158,6 +164,8 @@ module tsa_scanner (
           if (load_grant) begin
             state <= SCAN;
             blocked_mask <= '0;
+          end else if (sweep_needed) begin
+            state <= IDLE;
           end
         end
         SCAN: begin
@@ -167,7 +175,9 @@ module tsa_scanner (
         end
         CLOSE: begin
           if (close_grant) begin
-            if (word == 6'd63) begin
+            if (sweep_needed) begin
+              state <= IDLE;
+            end else if (word == 6'd63) begin
               ev_round_end <= 1'b1;
               if (round_clean && !change_now) begin
                 settled_state <= 1'b1;

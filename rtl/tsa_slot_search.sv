@@ -10,12 +10,14 @@ module tsa_slot_search #(
   input  logic [4:0]        fetch_input,
   input  logic [4:0]        fetch_output,
 
-  input  logic              release_mode,
   input  logic              take_direct,
-  input  logic              take_candidate,
   input  logic              take_swap,
-  input  logic              clear_slot,
-  input  logic [SLOT_W-1:0] clear_index,
+
+  input  logic              invalidate,
+  input  logic              sweep_issue,
+  input  logic [4:0]        sweep_input,
+  input  logic [4:0]        sweep_output,
+  input  logic [SLOT_W-1:0] sweep_slot,
 
   input  logic              toggle_start,
   input  logic              toggle_input_side,
@@ -67,7 +69,6 @@ module tsa_slot_search #(
   logic [FRAME-1:0]  output_free_grant;
   logic [SLOT_W-1:0] output_free_index;
 
-  logic [FRAME-1:0]  clear_mask;
   logic [FRAME-1:0]  toggle_mask;
   logic [FRAME-1:0]  in_set_mask;
   logic [FRAME-1:0]  out_set_mask;
@@ -87,8 +88,22 @@ module tsa_slot_search #(
   logic              toggle_on_input;
   logic [4:0]        toggle_target;
 
-  logic [3:0]        in_port_requests;
-  logic [3:0]        out_port_requests;
+  // sweep read-modify-write stages
+  logic              sweep_presented;
+  logic              sweep_data;
+  logic              sweep_write;
+  logic [4:0]        sweep_presented_input;
+  logic [4:0]        sweep_presented_output;
+  logic [SLOT_W-1:0] sweep_presented_slot;
+  logic [4:0]        sweep_data_input;
+  logic [4:0]        sweep_data_output;
+  logic [SLOT_W-1:0] sweep_data_slot;
+  logic [4:0]        sweep_write_input;
+  logic [4:0]        sweep_write_output;
+  logic [FRAME-1:0]  sweep_clear_mask;
+
+  logic [5:0]        in_port_requests;
+  logic [5:0]        out_port_requests;
   logic              in_row_enable;
   logic              out_row_enable;
   logic              in_write_enable;
@@ -98,7 +113,7 @@ module tsa_slot_search #(
   logic              in_write_clk;
   logic              out_write_clk;
 
-  assign common_request = release_mode ? (in_row & out_row) : (~in_row & ~out_row);
+  assign common_request = ~in_row & ~out_row;
 
   tsa_find_first #(
     .WIDTH (FRAME)
@@ -139,7 +154,7 @@ module tsa_slot_search #(
       slot_a <= '0;
       slot_b <= '0;
     end else begin
-      if (take_direct || take_candidate) begin
+      if (take_direct) begin
         slot <= common_index;
         priority_onehot <= {common_grant[FRAME-2:0], common_grant[FRAME-1]};
       end
@@ -152,8 +167,8 @@ module tsa_slot_search #(
 
   // cached row updates
   always_comb begin
-    clear_mask = '0;
-    clear_mask[clear_index] = clear_slot;
+    sweep_clear_mask = '0;
+    sweep_clear_mask[sweep_data_slot] = 1'b1;
     toggle_mask = '0;
     toggle_mask[slot_a] = 1'b1;
     toggle_mask[slot_b] = 1'b1;
@@ -161,19 +176,21 @@ module tsa_slot_search #(
 
   assign in_set_mask = take_direct ? common_grant : (take_swap ? input_free_grant : '0);
   assign out_set_mask = take_direct ? common_grant : (take_swap ? output_free_grant : '0);
-  assign in_row_change = take_direct || take_swap || clear_slot;
+  assign in_row_change = take_direct || take_swap;
   assign out_row_change = in_row_change;
 
-  assign in_row_next = fetch_in_data ? busy_in_rdata[FRAME-1:0] : ((in_row | in_set_mask) & ~clear_mask);
-  assign out_row_next = fetch_out_data ? busy_out_rdata[FRAME-1:0] : ((out_row | out_set_mask) & ~clear_mask);
+  assign in_row_next = fetch_in_data ? busy_in_rdata[FRAME-1:0] : (in_row | in_set_mask);
+  assign out_row_next = fetch_out_data ? busy_out_rdata[FRAME-1:0] : (out_row | out_set_mask);
 
   // The write rows follow the cached rows so that a changed row is written
-  // through in the next cycle. During the end-vertex toggle one of them holds
-  // that vertex's row instead, and it follows its cached row again after the
-  // write.
+  // through in the next cycle. During the end-vertex toggle and the sweep's
+  // releases they hold the row being modified instead, and they follow the
+  // cached rows again after the write.
   always_comb begin
     in_write_row_next = in_row_next;
-    if (toggle_data && toggle_on_input) begin
+    if (sweep_data) begin
+      in_write_row_next = busy_in_rdata[FRAME-1:0] & ~sweep_clear_mask;
+    end else if (toggle_data && toggle_on_input) begin
       in_write_row_next = busy_in_rdata[FRAME-1:0];
     end else if (toggle_flip && toggle_on_input) begin
       in_write_row_next = in_write_row ^ toggle_mask;
@@ -182,7 +199,9 @@ module tsa_slot_search #(
 
   always_comb begin
     out_write_row_next = out_row_next;
-    if (toggle_data && !toggle_on_input) begin
+    if (sweep_data) begin
+      out_write_row_next = busy_out_rdata[FRAME-1:0] & ~sweep_clear_mask;
+    end else if (toggle_data && !toggle_on_input) begin
       out_write_row_next = busy_out_rdata[FRAME-1:0];
     end else if (toggle_flip && !toggle_on_input) begin
       out_write_row_next = out_write_row ^ toggle_mask;
@@ -191,8 +210,8 @@ module tsa_slot_search #(
 
   assign in_row_enable = fetch_in_data || in_row_change;
   assign out_row_enable = fetch_out_data || out_row_change;
-  assign in_write_enable = in_row_enable || toggle_data || toggle_flip || toggle_write;
-  assign out_write_enable = out_row_enable || toggle_data || toggle_flip || toggle_write;
+  assign in_write_enable = in_row_enable || toggle_data || toggle_flip || toggle_write || sweep_data;
+  assign out_write_enable = out_row_enable || toggle_data || toggle_flip || toggle_write || sweep_data;
 
   tsa_icg u_in_row_icg (
     .clk         (clk),
@@ -278,8 +297,34 @@ module tsa_slot_search #(
         cached_input_valid <= 1'b1;
         cached_input <= fetch_input;
         cached_output <= fetch_output;
+      end else if (invalidate) begin
+        cached_input_valid <= 1'b0;
       end
     end
+  end
+
+  // sweep stages
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      sweep_presented <= 1'b0;
+      sweep_data <= 1'b0;
+      sweep_write <= 1'b0;
+    end else begin
+      sweep_presented <= sweep_issue;
+      sweep_data <= sweep_presented;
+      sweep_write <= sweep_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_presented_input <= sweep_input;
+    sweep_presented_output <= sweep_output;
+    sweep_presented_slot <= sweep_slot;
+    sweep_data_input <= sweep_presented_input;
+    sweep_data_output <= sweep_presented_output;
+    sweep_data_slot <= sweep_presented_slot;
+    sweep_write_input <= sweep_data_input;
+    sweep_write_output <= sweep_data_output;
   end
 
   // busy memory ports
@@ -332,6 +377,20 @@ module tsa_slot_search #(
         busy_out_we <= 1'b1;
         busy_out_addr <= {1'b0, toggle_target};
       end
+      if (sweep_issue) begin
+        busy_in_ce <= 1'b1;
+        busy_in_addr <= {1'b0, sweep_input};
+        busy_out_ce <= 1'b1;
+        busy_out_addr <= {1'b0, sweep_output};
+      end
+      if (sweep_write) begin
+        busy_in_ce <= 1'b1;
+        busy_in_we <= 1'b1;
+        busy_in_addr <= {1'b0, sweep_write_input};
+        busy_out_ce <= 1'b1;
+        busy_out_we <= 1'b1;
+        busy_out_addr <= {1'b0, sweep_write_output};
+      end
     end
   end
 
@@ -353,18 +412,24 @@ module tsa_slot_search #(
     end
   end
 
-  assign ports_idle = !busy_in_ce && !busy_out_ce && !fetch_in_presented && !fetch_out_presented && !fetch_in_data && !fetch_out_data && !toggle_presented && !toggle_data && !toggle_flip;
+  assign ports_idle = !busy_in_ce && !busy_out_ce && !fetch_in_presented && !fetch_out_presented && !fetch_in_data && !fetch_out_data && !toggle_presented && !toggle_data && !toggle_flip && !sweep_presented && !sweep_data && !sweep_write;
 
   // busy port checks
-  assign in_port_requests = {fetch_in, in_row_change, toggle_start && toggle_input_side, toggle_flip && toggle_on_input};
-  assign out_port_requests = {fetch_out, out_row_change, toggle_start && !toggle_input_side, toggle_flip && !toggle_on_input};
+  assign in_port_requests = {sweep_issue, sweep_write, fetch_in, in_row_change, toggle_start && toggle_input_side, toggle_flip && toggle_on_input};
+  assign out_port_requests = {sweep_issue, sweep_write, fetch_out, out_row_change, toggle_start && !toggle_input_side, toggle_flip && !toggle_on_input};
 
   always_ff @(posedge clk) begin
     if (srst_n) begin
-      assert ((in_port_requests & (in_port_requests - 4'd1)) == 4'd0)
+      assert ((in_port_requests & (in_port_requests - 6'd1)) == 6'd0)
         else $error("input busy port requested twice");
-      assert ((out_port_requests & (out_port_requests - 4'd1)) == 4'd0)
+      assert ((out_port_requests & (out_port_requests - 6'd1)) == 6'd0)
         else $error("output busy port requested twice");
+      assert (!(sweep_issue && cached_input_valid))
+        else $error("sweep release with a busy row still cached");
+      assert (!(sweep_data && !busy_in_rdata[sweep_data_slot]))
+        else $error("sweep release of a slot that input %0d does not hold", sweep_data_input);
+      assert (!(sweep_data && !busy_out_rdata[sweep_data_slot]))
+        else $error("sweep release of a slot that output %0d does not hold", sweep_data_output);
       assert (!(in_row_change && (fetch_in_presented || fetch_out_presented || fetch_in_data || fetch_out_data || toggle_presented || toggle_data || toggle_flip)))
         else $error("cached busy row changed during a fetch or toggle");
       assert (!(fetch && (toggle_presented || toggle_data || toggle_flip)))

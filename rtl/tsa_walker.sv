@@ -12,7 +12,6 @@ module tsa_walker #(
 
   input  logic              write_issue,
   input  logic              write_from_b,
-  input  logic              write_clear,
   input  logic [SLOT_W-1:0] write_slot,
   input  logic [4:0]        edit_input,
   input  logic [4:0]        edit_output,
@@ -24,7 +23,14 @@ module tsa_walker #(
   output logic              end_on_input,
   output logic [4:0]        end_port,
 
-  output logic              edge_match,
+  input  logic              sweep_read,
+  input  logic              sweep_write,
+  input  logic [SLOT_W-1:0] sweep_slot,
+  input  logic [31:0]       sweep_in_clear,
+  input  logic [31:0]       sweep_out_clear,
+  output logic [191:0]      row_in,
+  output logic [191:0]      row_out,
+
   output logic              views_idle,
 
   output logic              in_view_ce,
@@ -78,6 +84,8 @@ module tsa_walker #(
 
   logic [191:0] in_edited;
   logic [191:0] out_edited;
+  logic [191:0] in_swept;
+  logic [191:0] out_swept;
   logic [5:0]   in_field_new;
   logic [5:0]   out_field_new;
   logic [5:0]   in_field_old;
@@ -91,7 +99,7 @@ module tsa_walker #(
       capture_a <= 1'b0;
       capture_b <= 1'b0;
     end else begin
-      read_presented <= read_issue;
+      read_presented <= read_issue || sweep_read;
       read_presented_b <= read_issue && read_into_b;
       capture_a <= read_presented && !read_presented_b;
       capture_b <= read_presented_b;
@@ -225,9 +233,12 @@ module tsa_walker #(
     out_b <= out_b_next;
   end
 
+  assign row_in = in_a;
+  assign row_out = out_a;
+
   // row a edit
-  assign in_field_new = write_clear ? 6'b0 : {1'b1, edit_output};
-  assign out_field_new = write_clear ? 6'b0 : {1'b1, edit_input};
+  assign in_field_new = {1'b1, edit_output};
+  assign out_field_new = {1'b1, edit_input};
 
   always_comb begin
     in_field_old = '0;
@@ -244,7 +255,13 @@ module tsa_walker #(
     end
   end
 
-  assign edge_match = (in_field_old == {1'b1, edit_output});
+  // row a with the sweep's released fields cleared
+  always_comb begin
+    for (int v = 0; v < 32; v++) begin
+      in_swept[6*v +: 6] = sweep_in_clear[v] ? 6'b0 : in_a[6*v +: 6];
+      out_swept[6*v +: 6] = sweep_out_clear[v] ? 6'b0 : out_a[6*v +: 6];
+    end
+  end
 
   // view memory ports
   always_ff @(posedge clk) begin
@@ -256,10 +273,10 @@ module tsa_walker #(
       out_view_we <= 1'b0;
       out_view_addr <= '0;
     end else begin
-      in_view_ce <= read_issue || write_issue;
-      in_view_we <= write_issue;
-      out_view_ce <= read_issue || write_issue;
-      out_view_we <= write_issue;
+      in_view_ce <= read_issue || write_issue || sweep_read || sweep_write;
+      in_view_we <= write_issue || sweep_write;
+      out_view_ce <= read_issue || write_issue || sweep_read || sweep_write;
+      out_view_we <= write_issue || sweep_write;
       if (read_issue) begin
         in_view_addr <= 8'(read_slot);
         out_view_addr <= 8'(read_slot);
@@ -268,6 +285,10 @@ module tsa_walker #(
         in_view_addr <= 8'(write_slot);
         out_view_addr <= 8'(write_slot);
       end
+      if (sweep_read || sweep_write) begin
+        in_view_addr <= 8'(sweep_slot);
+        out_view_addr <= 8'(sweep_slot);
+      end
     end
   end
 
@@ -275,6 +296,9 @@ module tsa_walker #(
     if (write_issue) begin
       in_view_wdata <= write_from_b ? in_b : in_edited;
       out_view_wdata <= write_from_b ? out_b : out_edited;
+    end else if (sweep_write) begin
+      in_view_wdata <= in_swept;
+      out_view_wdata <= out_swept;
     end
   end
 
@@ -283,12 +307,14 @@ module tsa_walker #(
   // row consistency
   always_ff @(posedge clk) begin
     if (srst_n) begin
-      assert (!(read_issue && write_issue))
-        else $error("view read and write issued together");
-      assert (!(write_issue && !write_from_b && !write_clear && (in_field_old[5] || out_field_old[5])))
+      assert ($countones({read_issue, write_issue, sweep_read, sweep_write}) <= 1)
+        else $error("two view accesses issued together");
+      assert (!(write_issue && !write_from_b && (in_field_old[5] || out_field_old[5])))
         else $error("new edge written over a valid field");
-      assert (!(write_issue && write_clear && out_field_old != {1'b1, edit_input}))
-        else $error("released edge missing from the out-view row");
+      for (int v = 0; v < 32; v++) begin
+        assert (!(sweep_write && sweep_in_clear[v] && !(in_a[6*v+5] && sweep_out_clear[in_a[6*v +: 5]] && out_a[6*in_a[6*v +: 5] +: 6] == {1'b1, 5'(v)})))
+          else $error("released edge of input %0d missing from the out-view row", v);
+      end
       assert (hop_count <= 6'd62)
         else $error("alternating path longer than 62 edges");
     end
