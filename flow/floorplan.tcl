@@ -61,20 +61,21 @@ proc find_macro {macros pattern} {
 }
 
 # outline
-# The row of nine 256x64 with five pin channels sets the width east of the 64x256 column, and the height follows
-# from the utilization over the L, which has 1 - 0.4 * 0.4 of the bounding box.
-set utilization $::env(CORE_UTILIZATION)
+# The row of nine 256x64 with five pin channels sets the width east of the 64x256 column. The height was set at
+# the RTL freeze for 52% utilization over the L, which has 1 - 0.4 * 0.4 of the bounding box, and is kept since.
 set notch_share 0.4
 set view_channel $::env(VIEW_CHANNEL)
 set column_channel $::env(COLUMN_CHANNEL)
 set site_width 0.054
 set row_height 0.270
-set l_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 set row_length [expr {9 * $view_width + 5 * $view_channel}]
 set width [snap_up [expr {$table_width + $column_channel + $row_length}] $site_width]
 # The height is a whole number of rows and of M4 tracks, so that the top 64x256 sits flush with its pins on track.
 set height_step 2.16
-set height [expr {round($l_area / ((1 - $notch_share * $notch_share) * $width) / $height_step) * $height_step}]
+set height $::env(DIE_HEIGHT)
+if {abs($height / $height_step - round($height / $height_step)) > 1e-6} {
+  error "floorplan: a height of $height um is not a multiple of $height_step um"
+}
 set notch_x [snap_down [expr {(1 - $notch_share) * $width}] $site_width]
 set notch_y [snap_down [expr {(1 - $notch_share) * $height}] $row_height]
 set core_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]

@@ -8,7 +8,7 @@ SDC_FILE ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SYNCHRONISERS ?= tsa_sync tsa_reset_sync
 
-CORE_UTILIZATION ?= 52
+DIE_HEIGHT ?= 146.88
 VIEW_CHANNEL ?= 7
 COLUMN_CHANNEL ?= 14
 MACRO_ROWS_HALO ?= 2
@@ -47,7 +47,7 @@ $(STAMPS)/$(1).settings: FORCE
 endef
 
 $(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNCHRONISERS)))
-$(eval $(call stage_settings,floorplan,$(CORE_UTILIZATION) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
+$(eval $(call stage_settings,floorplan,$(DIE_HEIGHT) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
 $(eval $(call stage_settings,place,$(PLACE_DENSITY)))
 $(eval $(call stage_settings,cts,$(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
 
@@ -86,7 +86,7 @@ floorplan: $(FLOW_OUT)/2_2_scan.odb
 
 $(FLOW_OUT)/2_1_floorplan.odb: $(call sums,$(FLOW_OUT)/1_synth.v flow/floorplan.tcl $(SDC_FILE)) $(STAMPS)/floorplan.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS)
-	SYNTH_NETLIST=$(FLOW_OUT)/1_synth.v CORE_UTILIZATION=$(CORE_UTILIZATION) VIEW_CHANNEL=$(VIEW_CHANNEL) \
+	SYNTH_NETLIST=$(FLOW_OUT)/1_synth.v DIE_HEIGHT=$(DIE_HEIGHT) VIEW_CHANNEL=$(VIEW_CHANNEL) \
 	COLUMN_CHANNEL=$(COLUMN_CHANNEL) MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) \
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/floorplan.tcl > $(LOGS)/2_1_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_1_floorplan.log; exit 1)
