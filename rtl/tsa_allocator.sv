@@ -89,7 +89,7 @@ module tsa_allocator #(
   logic [4:0]        op_output;
   logic [15:0]       pair_short;
   logic              open_over;
-  logic              scanner_idle;
+  logic              scanner_parked;
   logic              op_blocked;
   logic [3:0]        blocked_pair;
   logic              alloc_idle;
@@ -98,17 +98,18 @@ module tsa_allocator #(
 
   // release sweep
   logic              sweep_needed;
-  logic              sweep_hold;
+  logic              sweep_idle;
+  logic              mask_pending;
+  logic              scanner_turn;
   logic              sweep_at_rest;
   logic              engine_idle;
   logic              invalidate;
   logic              sweep_view_read;
   logic              sweep_view_write;
   logic [SLOT_W-1:0] sweep_slot;
-  logic [31:0]       sweep_in_hit;
-  logic [31:0]       sweep_out_hit;
+  logic [31:0]       sweep_in_clear;
+  logic [31:0]       sweep_out_clear;
   logic [191:0]      row_in;
-  logic [191:0]      row_out;
   logic              sweep_busy_issue;
   logic [4:0]        sweep_busy_input;
   logic [4:0]        sweep_busy_output;
@@ -206,7 +207,10 @@ module tsa_allocator #(
     .enable             (enable),
     .pause_req          (pause_req),
     .sweep_needed       (sweep_needed),
-    .sweep_hold         (sweep_hold),
+    .sweep_idle         (sweep_idle),
+    .mask_pending       (mask_pending),
+    .scanner_turn       (scanner_turn),
+    .release_event      (ev_release),
     .open_valid         (open_valid),
     .open_index         (open_index),
     .open_word          (open_word),
@@ -228,7 +232,7 @@ module tsa_allocator #(
     .op_output          (op_output),
     .pair_short         (pair_short),
     .open_over          (open_over),
-    .idle               (scanner_idle),
+    .parked             (scanner_parked),
     .op_blocked         (op_blocked),
     .blocked_pair       (blocked_pair),
     .count_change       (count_inc),
@@ -355,10 +359,9 @@ module tsa_allocator #(
     .sweep_read     (sweep_view_read),
     .sweep_write    (sweep_view_write),
     .sweep_slot     (sweep_slot),
-    .sweep_in_clear (sweep_in_hit),
-    .sweep_out_clear(sweep_out_hit),
+    .sweep_in_clear (sweep_in_clear),
+    .sweep_out_clear(sweep_out_clear),
     .row_in         (row_in),
-    .row_out        (row_out),
     .views_idle     (views_idle),
     .in_view_ce     (in_view_ce),
     .in_view_we     (in_view_we),
@@ -372,7 +375,7 @@ module tsa_allocator #(
     .out_view_rdata (out_view_rdata)
   );
 
-  assign engine_idle = scanner_idle && alloc_idle && views_idle && busy_ports_idle;
+  assign engine_idle = scanner_parked && alloc_idle && views_idle && busy_ports_idle;
 
   tsa_sweep #(
     .FRAME (FRAME)
@@ -387,18 +390,20 @@ module tsa_allocator #(
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .open_over       (open_over),
+    .word_closed     (close_grant),
     .engine_idle     (engine_idle),
     .sweep_needed    (sweep_needed),
-    .sweep_hold      (sweep_hold),
+    .sweep_idle      (sweep_idle),
+    .mask_pending    (mask_pending),
+    .scanner_turn    (scanner_turn),
     .at_rest         (sweep_at_rest),
     .invalidate      (invalidate),
     .view_read       (sweep_view_read),
     .view_write      (sweep_view_write),
     .view_slot       (sweep_slot),
-    .in_hit          (sweep_in_hit),
-    .out_hit         (sweep_out_hit),
+    .in_clear        (sweep_in_clear),
+    .out_clear       (sweep_out_clear),
     .row_in          (row_in),
-    .row_out         (row_out),
     .busy_issue      (sweep_busy_issue),
     .busy_input      (sweep_busy_input),
     .busy_output     (sweep_busy_output),
@@ -418,7 +423,7 @@ module tsa_allocator #(
       settled <= 1'b0;
       paused <= 1'b0;
     end else begin
-      settled <= enable && settled_state && !target_changed && !upd_valid && !write_pending && alloc_idle && views_idle && busy_ports_idle && !sweep_hold;
+      settled <= enable && settled_state && !target_changed && !upd_valid && !write_pending && alloc_idle && views_idle && busy_ports_idle && sweep_idle && !sweep_needed && !mask_pending;
       paused <= pause_req && alloc_idle && views_idle && busy_ports_idle && sweep_at_rest;
     end
   end

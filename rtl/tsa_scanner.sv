@@ -5,7 +5,10 @@ module tsa_scanner (
   input  logic          enable,
   input  logic          pause_req,
   input  logic          sweep_needed,
-  input  logic          sweep_hold,
+  input  logic          sweep_idle,
+  input  logic          mask_pending,
+  input  logic          scanner_turn,
+  input  logic          release_event,
 
   input  logic          open_valid,
   input  logic [5:0]    open_index,
@@ -30,7 +33,7 @@ module tsa_scanner (
   output logic [4:0]    op_output,
   output logic [15:0]   pair_short,
   output logic          open_over,
-  output logic          idle,
+  output logic          parked,
   input  logic          op_blocked,
   input  logic [3:0]    blocked_pair,
   input  logic          count_change,
@@ -40,11 +43,12 @@ module tsa_scanner (
   output logic          ev_round_end
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     LOAD,
     SCAN,
-    CLOSE
+    CLOSE,
+    YIELD
   } state_t;
 
   state_t       state;
@@ -54,6 +58,7 @@ module tsa_scanner (
   logic [15:0]  blocked_mask;
   logic [15:0]  blocked_now;
   logic [15:0]  pair_over;
+  logic         scanner_may_go;
   logic [3:0]   pick_pointer;
   logic [15:0]  pick_priority;
   logic [15:0]  pick_grant;
@@ -96,7 +101,7 @@ module tsa_scanner (
   assign report = pair_short & (output_is_full | {16{input_is_full}}) & ~blocked_mask & ~blocked_now;
   assign report_lowest = report & (~report + 16'd1);
 
-  assign scanning = (state == SCAN) && open_valid && enable && !pause_req && !sweep_needed;
+  assign scanning = (state == SCAN) && open_valid && enable && !pause_req;
 
   // rotating pair priority
   always_comb begin
@@ -119,18 +124,20 @@ module tsa_scanner (
   assign op_output = {word_half, op_pair};
   assign accept = op_valid && op_ready;
 
-  // A pair above its target ends the word, so that the sweep finds the word
-  // written back and closed.
-  assign word_done = ((scanning && !pick_found && !(|report)) || ((state == SCAN) && open_valid && sweep_needed)) && !op_blocked && op_ready;
+  assign word_done = scanning && !pick_found && !(|report) && !op_blocked && op_ready;
 
   // A clean word is closed in the same cycle as the next word is loaded.
-  // The last word of a round is not, because the round may settle there.
+  // The last word of a round is not, because the round may settle there, nor
+  // a word after which the sweep takes its turn.
   assign close_request = (state == CLOSE) && !pause_req;
-  assign load_request = ((state == LOAD) || ((state == CLOSE) && (word != 6'd63))) && !pause_req && !sweep_needed;
-  assign idle = (state == IDLE);
+  assign load_request = ((state == LOAD) || ((state == CLOSE) && (word != 6'd63) && !sweep_needed)) && !pause_req;
+
+  // The scanner and the sweep take turns while a pair is above its target.
+  assign scanner_may_go = sweep_idle && (scanner_turn || (!sweep_needed && !mask_pending));
+  assign parked = (state == IDLE) || (state == YIELD);
   assign load_word = (state == CLOSE) ? word + 1'b1 : word;
 
-  assign change_now = target_changed || count_change || !enable;
+  assign change_now = target_changed || count_change || release_event || !enable;
 
   // word and round sequence
   always_ff @(posedge clk) begin
@@ -154,7 +161,7 @@ module tsa_scanner (
       end
       unique case (state)
         IDLE: begin
-          if (init_done && enable && !settled_state && !pause_req && !sweep_hold) begin
+          if (init_done && enable && !settled_state && !pause_req && scanner_may_go) begin
             state <= LOAD;
             word <= '0;
             round_clean <= !change_now;
@@ -164,8 +171,6 @@ module tsa_scanner (
           if (load_grant) begin
             state <= SCAN;
             blocked_mask <= '0;
-          end else if (sweep_needed) begin
-            state <= IDLE;
           end
         end
         SCAN: begin
@@ -175,17 +180,17 @@ module tsa_scanner (
         end
         CLOSE: begin
           if (close_grant) begin
-            if (sweep_needed) begin
-              state <= IDLE;
-            end else if (word == 6'd63) begin
+            if (word == 6'd63) begin
               ev_round_end <= 1'b1;
-              if (round_clean && !change_now) begin
+              if (round_clean && !change_now && !sweep_needed) begin
                 settled_state <= 1'b1;
                 state <= IDLE;
               end else begin
                 round_clean <= !change_now;
-                state <= LOAD;
+                state <= sweep_needed ? YIELD : LOAD;
               end
+            end else if (sweep_needed) begin
+              state <= YIELD;
             end else if (load_grant) begin
               state <= SCAN;
               blocked_mask <= '0;
@@ -193,6 +198,11 @@ module tsa_scanner (
               state <= LOAD;
             end
             word <= word + 1'b1;
+          end
+        end
+        YIELD: begin
+          if (scanner_may_go) begin
+            state <= LOAD;
           end
         end
         default: begin

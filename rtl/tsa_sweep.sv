@@ -1,6 +1,7 @@
 module tsa_sweep #(
   parameter int FRAME = 256,
-  parameter int SLOT_W = $clog2(FRAME)
+  parameter int SLOT_W = $clog2(FRAME),
+  parameter int TURN_ROWS = 16
 ) (
   input  logic              clk,
   input  logic              srst_n,
@@ -14,9 +15,12 @@ module tsa_sweep #(
   input  logic [255:0]      req_wdata,
 
   input  logic              open_over,
+  input  logic              word_closed,
   input  logic              engine_idle,
   output logic              sweep_needed,
-  output logic              sweep_hold,
+  output logic              sweep_idle,
+  output logic              mask_pending,
+  output logic              scanner_turn,
   output logic              at_rest,
 
   output logic              invalidate,
@@ -24,10 +28,9 @@ module tsa_sweep #(
   output logic              view_read,
   output logic              view_write,
   output logic [SLOT_W-1:0] view_slot,
-  output logic [31:0]       in_hit,
-  output logic [31:0]       out_hit,
+  output logic [31:0]       in_clear,
+  output logic [31:0]       out_clear,
   input  logic [191:0]      row_in,
-  input  logic [191:0]      row_out,
 
   output logic              busy_issue,
   output logic [4:0]        busy_input,
@@ -48,6 +51,7 @@ module tsa_sweep #(
     READ,
     CAPTURE,
     LOOKUP,
+    CLEAR,
     RELEASE,
     DRAIN
   } state_t;
@@ -56,9 +60,8 @@ module tsa_sweep #(
   logic [1023:0]     over_mask;
   logic [15:0]       word_over;
   logic              over_any;
-  logic              mask_pending;
   logic              capture_wait;
-  logic [SLOT_W-1:0] next_slot;
+  logic [31:0]       in_hit;
   logic [31:0]       pending;
   logic [31:0]       pick;
   logic [4:0]        pick_input;
@@ -66,6 +69,9 @@ module tsa_sweep #(
   logic [3:0]        issue_history;
   logic              issue_allowed;
   logic              quiet;
+  logic [SLOT_W-1:0] next_slot;
+  logic [$clog2(TURN_ROWS+1)-1:0] turn_rows;
+  logic              turn_over;
 
   // over mask, loaded from every word written to the request memory
   always_comb begin
@@ -89,7 +95,7 @@ module tsa_sweep #(
   assign over_any = |over_mask;
   assign mask_pending = req_ce && req_we;
   assign sweep_needed = over_any || open_over;
-  assign sweep_hold = sweep_needed || mask_pending || (state != IDLE);
+  assign sweep_idle = (state == IDLE);
   assign at_rest = (state == IDLE) || (state == READ);
 
   // row lookup
@@ -97,18 +103,28 @@ module tsa_sweep #(
   // every output number so that the mask is read by constant indices.
   always_comb begin
     in_hit = '0;
-    out_hit = '0;
     for (int v = 0; v < 32; v++) begin
       for (int u = 0; u < 32; u++) begin
         if (row_in[6*v+5] && row_in[6*v +: 5] == 5'(u) && over_mask[32*v + u]) begin
           in_hit[v] = 1'b1;
         end
-        if (row_out[6*v+5] && row_out[6*v +: 5] == 5'(u) && over_mask[32*u + v]) begin
-          out_hit[v] = 1'b1;
+      end
+    end
+  end
+
+  // The out-view fields to clear are the outputs of the hits.
+  always_comb begin
+    out_clear = '0;
+    for (int v = 0; v < 32; v++) begin
+      for (int u = 0; u < 32; u++) begin
+        if (pending[v] && row_in[6*v +: 5] == 5'(u)) begin
+          out_clear[u] = 1'b1;
         end
       end
     end
   end
+
+  assign in_clear = pending;
 
   // lowest pending hit
   assign pick = pending & (~pending + 32'd1);
@@ -127,7 +143,7 @@ module tsa_sweep #(
   // A busy read-modify-write reads one cycle after its issue and writes four
   // cycles after it. Issues one and three cycles apart would meet on a port.
   assign issue_allowed = !issue_history[0] && !issue_history[2];
-  assign count_valid = ((state == RELEASE) && (pending != '0) && issue_allowed);
+  assign count_valid = ((state == CLEAR) || (state == RELEASE)) && (pending != '0) && issue_allowed;
   assign count_input = pick_input;
   assign count_output = pick_output;
   assign busy_issue = count_valid && count_ready;
@@ -135,12 +151,16 @@ module tsa_sweep #(
   assign busy_output = pick_output;
 
   assign quiet = (issue_history == '0) && !count_in_flight && !mask_pending;
-
+  assign turn_over = (turn_rows == $bits(turn_rows)'(TURN_ROWS));
   assign next_slot = (view_slot == SLOT_W'(FRAME - 1)) ? '0 : view_slot + 1'b1;
-  assign invalidate = (state == START);
-  assign view_read = (state == READ) && sweep_needed && enable && !pause_req;
-  assign view_write = (state == LOOKUP) && ((in_hit != '0) || (out_hit != '0));
 
+  assign invalidate = (state == START);
+  assign view_read = (state == READ) && sweep_needed && !turn_over && enable && !pause_req;
+  assign view_write = (state == CLEAR);
+
+  // A turn of the sweep covers a few rows, and the scanner then serves one
+  // word before the next turn, so that short pairs are not held back for as
+  // long as targets keep falling.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       state <= IDLE;
@@ -148,6 +168,8 @@ module tsa_sweep #(
       capture_wait <= 1'b0;
       pending <= '0;
       issue_history <= '0;
+      turn_rows <= '0;
+      scanner_turn <= 1'b0;
       ev_release <= 1'b0;
     end else begin
       issue_history <= {issue_history[2:0], busy_issue};
@@ -155,14 +177,18 @@ module tsa_sweep #(
       if (busy_issue) begin
         pending <= pending & ~pick;
       end
+      if (word_closed) begin
+        scanner_turn <= 1'b0;
+      end
       unique case (state)
         IDLE: begin
-          if (init_done && enable && !pause_req && sweep_needed && engine_idle) begin
+          if (init_done && enable && !pause_req && sweep_needed && engine_idle && !scanner_turn) begin
             state <= START;
           end
         end
         START: begin
           state <= READ;
+          turn_rows <= '0;
         end
         READ: begin
           if (view_read) begin
@@ -170,6 +196,9 @@ module tsa_sweep #(
             capture_wait <= 1'b1;
           end else if (!sweep_needed && quiet) begin
             state <= IDLE;
+          end else if (turn_over) begin
+            state <= IDLE;
+            scanner_turn <= 1'b1;
           end
         end
         CAPTURE: begin
@@ -179,16 +208,27 @@ module tsa_sweep #(
           end
         end
         LOOKUP: begin
-          pending <= in_hit;
-          if (view_write) begin
-            state <= RELEASE;
+          // The lookup waits for a write of the request memory to reach the mask.
+          if (!mask_pending) begin
+            pending <= in_hit;
+            if (in_hit != '0) begin
+              state <= CLEAR;
+            end else begin
+              state <= READ;
+              view_slot <= next_slot;
+              turn_rows <= turn_rows + 1'b1;
+            end
+          end
+        end
+        CLEAR: begin
+          if (busy_issue && ((pending & ~pick) == '0)) begin
+            state <= DRAIN;
           end else begin
-            state <= READ;
-            view_slot <= next_slot;
+            state <= RELEASE;
           end
         end
         RELEASE: begin
-          if ((pending == '0) || (busy_issue && ((pending & ~pick) == '0))) begin
+          if (busy_issue && ((pending & ~pick) == '0)) begin
             state <= DRAIN;
           end
         end
@@ -196,20 +236,13 @@ module tsa_sweep #(
           if (quiet) begin
             state <= READ;
             view_slot <= next_slot;
+            turn_rows <= turn_rows + 1'b1;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
-    end
-  end
-
-  // row release checks
-  always_ff @(posedge clk) begin
-    if (srst_n) begin
-      assert (!(state == LOOKUP && $countones(in_hit) != $countones(out_hit)))
-        else $error("sweep row %0d: the in-view and out-view hits differ", view_slot);
     end
   end
 

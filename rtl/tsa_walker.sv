@@ -29,7 +29,6 @@ module tsa_walker #(
   input  logic [31:0]       sweep_in_clear,
   input  logic [31:0]       sweep_out_clear,
   output logic [191:0]      row_in,
-  output logic [191:0]      row_out,
 
   output logic              views_idle,
 
@@ -234,7 +233,6 @@ module tsa_walker #(
   end
 
   assign row_in = in_a;
-  assign row_out = out_a;
 
   // row a edit
   assign in_field_new = {1'b1, edit_output};
