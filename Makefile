@@ -34,7 +34,7 @@ ci-early: place
 handoff: gds views image
 
 # full rebuild and sign-off
-signoff-run: gds
+signoff-run: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa
 
 signoff:

@@ -1,76 +1,276 @@
 Integration notes
 =================
 
-Nankeen-TSA is delivered as one hard block, ``tsa``, for the chip's ASAP7
-floorplan with seven metals. ``make handoff`` builds the views into
-``build/flow/``:
+Nankeen-TSA is delivered as one flat hard block, ``tsa``, for a chip on
+ASAP7 with seven metals. Its outline is an L whose northeast notch is left
+to the crossbar, which abuts the block along the two notch edges. The block
+takes every layer from M1 to M7 over the L, and its supply enters on the M7
+straps. The behaviour at the ports is specified in the interface chapter.
 
-==========================  =====================================================
-view                        contents
-==========================  =====================================================
-``6_final.gds``             layout with the kit's cells merged; the fakeram
-                            macros are empty cells, since the kit has no
-                            layout for them
-``6_final.lef``             block abstract on M1 to M7, with the supply pins on
-                            M7
-``6_final_slow.lib``,       timing models at the slow and fast corners, each
-``6_final_fast.lib``        written in its own session
-``6_final.v``               netlist after layout
-``6_final_<corner>.spef``   parasitics extracted with the seven-layer rules
-``6_final.sdc``             constraints of the functional mode as the layout
-                            was timed
-``6_final.png``             the picture in the README
-==========================  =====================================================
+Figures marked run 016 were read from the routed database of that run by
+the flow's own queries (the pin report of the finish stage, the abstract,
+the hand-off constraints and the timing models). They change with each
+layout, and the views of a new layout carry the new values.
 
-Outline and neighbours
-----------------------
+Views
+-----
 
-The outline is an L. The northeast notch is left to the crossbar, and the
-``xbar_*`` pins sit on the two notch edges near the inner corner, with
-``xbar_cfg`` in output order. The demand stream and ``clk`` enter on the
-west edge. The register port, ``csr_clk``, the resets and the test pins are
-on the south edge. Pins are on M4 on vertical edges and on M5 on horizontal
-edges.
+``make handoff`` builds every view from a clean checkout, through the whole
+flow, and then compares the timing models with the routed block. The files
+are written to ``build/flow/``. The abstract and the two timing models are
+also committed under ``views/`` (``make update_views`` copies them there
+after a layout change), and the sign-off run compares the committed copies
+with the ones that it finds built.
 
-The block uses no layer above M7, since the product's stack ends there. Its
-M5 to M7 tracks are taken by its own grid and signals, so the chip routes no
-wires across the block.
+=============================  ======================  ====================================================
+file in ``build/flow/``        written by              contents
+=============================  ======================  ====================================================
+``6_final.gds``                ``make gds``            layout with the kit's cells merged and the
+                                                       memory cells empty
+``6_final.lef``                ``make finish``         abstract of the L, committed as ``views/tsa.lef``
+``6_final_slow.lib``,          ``make views``          timing models at the slow and the fast corner,
+``6_final_fast.lib``                                   committed as ``views/tsa_slow.lib`` and
+                                                       ``views/tsa_fast.lib``
+``6_final.v``                  ``make finish``         netlist after routing
+``6_final_slow.spef``,         ``make finish``         parasitics from the seven-layer extraction rules,
+``6_final_fast.spef``                                  one set for both corners
+``6_final_func_slow.sdc`` and  ``make views``          constraints of the functional and the shift mode
+three more (``func``,                                  at each corner, as the timer writes them after the
+``shift`` by ``slow``,                                 clock tree
+``fast``)
+``scan_chains.tsv``            ``make place``          order of the scan chains (chain, position,
+                                                       instance, clock)
+``reports/views/compare.rpt``  ``make compare_views``  models against the routed block
+``6_final.png``                ``make image``          picture of the layout
+=============================  ======================  ====================================================
+
+Outline and abstract
+--------------------
+
+The outline is the die polygon of the layout. The bounding box is
+232.74 um by 146.88 um, and the notch takes its northeast corner from the
+inner corner at (139.644, 88.020) um, 93.096 um by 58.86 um. The L covers
+28,705 um2.
+
+=========  ==================
+corner     (x, y) in um
+=========  ==================
+southwest  (0, 0)
+northwest  (0, 146.880)
+north      (139.644, 146.880)
+inner      (139.644, 88.020)
+east       (232.740, 88.020)
+southeast  (232.740, 0)
+=========  ==================
+
+The abstract gives ``SIZE 232.74 BY 146.88``, since LEF has no other way to
+state an L when the technology LEF defines no overlap layer, and the kit's
+does not. The outline is carried by the obstructions instead. Every layer
+from M1 to M7 (and the implant, well, gate and active layers) is obstructed
+over the two rectangles of the L, and no layer is obstructed over the notch.
+The obstructions reach 0.023 um beyond the south and north edges, as far as
+the block's metal does. No shape of the layout lies inside the notch on any
+layer (run 016, checked on the GDS).
+
+The chip must therefore place its crossbar in the notch by its floorplan
+and not take the bounding box as the block's keep-out. A router that
+follows the abstract finds the notch free and the L closed.
+
+Pins
+----
+
+Signal pins are stubs 0.024 um wide and 0.24 um deep, on M4 on the vertical
+edges and on M5 on the horizontal edges. No pin is on the north edge or on
+the east edge. Positions are the centres of the pins along their edge
+(run 016).
+
+===================  =====  ======================================================  =================  =========
+edge                 layer  pins, in order along the edge                           from to (um)       step (um)
+===================  =====  ======================================================  =================  =========
+west (x = 0)         M4     ``clk``, ``rst_n``, ``dmd_ready``, ``dmd_valid``,       y 94.332 to        0.144
+                            ``dmd_data[0]`` to ``dmd_data[31]``                     99.372
+south (y = 0)        M5     ``csr_clk``, ``csr_rst_n``, ``csr_req``, ``csr_we``,    x 36.348 to        0.096
+                            ``csr_ack``, ``csr_err``, ``csr_addr[0:11]``,           44.124
+                            ``csr_wdata[0:31]``, ``csr_rdata[0:31]``
+south (y = 0)        M5     ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and     x 66.876 to        0.192
+                            ``scan_out[k]`` in pairs, spread over the channels      212.988
+                            of the memory row
+notch (x = 139.644)  M4     ``xbar_cfg[95]`` at the inner corner up to              y 89.004 to        0.192
+                            ``xbar_cfg[0]``, then ``xbar_cfg_valid``,               109.164
+                            ``xbar_strobe``, ``xbar_slot[7]`` up to
+                            ``xbar_slot[0]``
+notch (y = 88.020)   M5     ``xbar_cfg[96]`` at the inner corner to                 x 140.652 to       0.192
+                            ``xbar_cfg[191]``                                       158.892
+===================  =====  ======================================================  =================  =========
+
+``xbar_cfg`` is thus in output order. Outputs 0 to 15 leave on the vertical
+notch edge and outputs 16 to 31 on the horizontal one, and the fields of
+outputs 15 and 16 meet at the inner corner.
+
+Crossbar abutment
+-----------------
+
+The crossbar sits in the notch with its west side on x = 139.644 um and its
+south side on y = 88.020 um. The ``xbar_*`` pins lie on those two edges
+within 21.2 um of the inner corner and face into the notch, so the crossbar
+reaches them on M4 and M5 without crossing the block. The ``xbar_cfg``
+flops stand along the notch edges inside the block.
 
 Power
 -----
 
-The block's supply pins are the M7 straps, 0.288 um wide at a pitch of
-10.8 um, VDD and VSS alternating. The chip's grid must join every strap. The
-block's own static drop is estimated at under 1.5 mV, and the rest of the 3%
-limit (21 mV at 0.7 V) belongs to the chip's supply up to the straps. The
-sign-off feeds the straps at their own layer and measures the drop inside
+The supply pins are the M7 straps. They run from south to north, over the
+full height of the west arm and up to the notch edge in the east arm. The
+chip's grid must join every strap on M7.
+
+=====  ======  =========  =========  ======================
+net    straps  width      pitch      first strap, centre
+=====  ======  =========  =========  ======================
+VDD    22      0.288 um   10.8 um    x = 2.384 um
+VSS    22      0.288 um   10.8 um    x = 2.000 um
+=====  ======  =========  =========  ======================
+
+No layer over the block is free for chip routing. M1 to M7 are obstructed
+over the L, and the product's stack ends at M7.
+
+The static IR-drop limit is 3% of the 0.7 V supply, 21 mV. The block's own
+drop was 0.40% (2.8 mV) in sign-off run 015, with ideal supplies on the 22
+M7 straps of each net. The chip's supply up to the straps may therefore
+drop 2.60% (18.2 mV). The block's figure rests on estimated power, since
+each 256x64 memory is taken at 2.0 mW and each 64x256 at 2.5 mW.
+
+Clocks and port budgets
+-----------------------
+
+The two clocks are asynchronous, and every crossing between them is inside
 the block.
 
-Clocks and resets
------------------
+===========  ===========  ============  ==============  ================
+clock        functional   shift         uncertainty     insertion, slow
+                                        (setup, hold)   and fast (ps)
+===========  ===========  ============  ==============  ================
+``clk``      1176 ps      10,000 ps     35 ps, 8 ps     181 to 253,
+                                                        111 to 162
+``csr_clk``  8000 ps      10,000 ps     35 ps, 8 ps     114 to 118,
+                                                        73 to 76
+===========  ===========  ============  ==============  ================
 
-``clk`` runs at 850 MHz and ``csr_clk`` at 125 MHz. The two are asynchronous
-and every crossing between them is inside the block. Both resets are
-asynchronous inputs, synchronised inside, and their minimum lengths are in
-the interface chapter. In scan mode both clocks run at 10 MHz and the reset
-synchronisers are bypassed.
+The insertion delays are the clock-tree arcs of the timing models of run
+016, for a rising edge at zero input transition and before the derate.
 
-The port budgets are those of the specification's targets, counted from the
-mean clock arrival at the port registers, so the chip's clock tree should
-present ``clk`` to the block with the latency that the timing model assumes.
+The port budgets are counted from the mean arrival of the clock at the
+block's registers, so they do not move when the block's tree changes. Every
+minimum is 0. In shift, every input and output has a budget of 3000 ps
+against the clock of its side.
+
+========================================================  ===========  ==========  ===========
+ports, functional mode                                    clock        input max   output max
+========================================================  ===========  ==========  ===========
+``xbar_strobe``, ``xbar_slot``                            ``clk``      470 ps
+``xbar_cfg``, ``xbar_cfg_valid``                          ``clk``                  430 ps
+``dmd_valid``, ``dmd_data``                               ``clk``      590 ps
+``dmd_ready``                                             ``clk``                  590 ps
+``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``      ``csr_clk``  3600 ps
+``csr_ack``, ``csr_err``, ``csr_rdata``                   ``csr_clk``              3600 ps
+``scan_in[0:14]``, ``scan_out[0:14]``                     ``clk``      588 ps      588 ps
+``scan_in[15]``, ``scan_out[15]``                         ``csr_clk``  4000 ps     4000 ps
+========================================================  ===========  ==========  ===========
+
+The hand-off constraints stand alone. They source no file and name no pin
+inside the block, so each port delay is a plain number against the clock at
+the block's port. It is the budget plus the early or the late clock arrival
+at the reference register of that corner, on the side that the timer takes
+for it. An input's maximum adds the late arrival and its minimum the early
+one, and an output's maximum takes off the early arrival and its minimum the
+late one. A plain number cannot hold the reconvergence credit that the
+timer gives between the launching register and the reference register, so
+at the outputs the hand-off constraints are 7 to 17 ps more pessimistic
+than the block's sign-off constraints (run 016). Inputs and every internal
+path time alike under both.
+
+===========  ======  ============  ============
+clock        corner  early (ps)    late (ps)
+===========  ======  ============  ============
+``clk``      slow    229.83        270.26
+``clk``      fast    138.71        161.85
+``csr_clk``  slow    118.59        135.92
+``csr_clk``  fast    74.29         84.66
+===========  ======  ============  ============
+
+Both reset inputs are asynchronous and have no hold relation. ``rst_n`` and
+``csr_rst_n`` gate ``dmd_ready`` and ``csr_ack`` at once, within a maximum
+delay from the port of 1000 ps and 4000 ps. The crossings between the
+clocks are bounded at 1176 ps without clock latency.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser in its own domain. The chip must hold it for at least the
+length below.
+
+=============  ============================  ==============================================
+reset          minimum length                effect
+=============  ============================  ==============================================
+``rst_n``      4 ``clk`` cycles              clears the core, followed by an init sweep of
+                                             ``FRAME`` cycles (up to 256)
+``csr_rst_n``  4 ``csr_clk`` cycles          clears the register port only
+both           4 cycles of the slower clock  as ``rst_n``
+=============  ============================  ==============================================
+
+While the core is in reset or in its init sweep, ``dmd_ready`` is low,
+strobes are ignored, ``xbar_cfg`` is 0 and every register access ends with
+``csr_err``. An access may start in the first cycle after either reset.
 
 Test
 ----
 
-Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 15
-holds the ``csr_clk`` domain and the others the ``clk`` domain. The chains
-invert where a scan flop's output is inverted, and the chain order is written
-by the flow to ``build/flow/scan_chains.tsv``. ``scan_mode`` must be held at
-0 in functional operation.
+Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+14 hold the ``clk`` domain with 301 or 302 flops each, and chain 15 holds
+the ``csr_clk`` domain with 60, which makes 4583 scan flops (run 016). The
+flops of the synchronisers are left out of the chains. A chain inverts where
+a scan flop's output is inverted, and ``scan_chains.tsv`` gives the order.
 
-Estimates
----------
+For shift, ``scan_mode`` is held high throughout test and ``scan_en`` high
+while the chains shift, and both clocks run at 10 ns. ``scan_mode`` bypasses
+the reset synchronisers, so that ``rst_n`` and ``csr_rst_n`` act directly,
+and holds the memories' chip enables low. In functional operation
+``scan_mode`` and ``scan_en`` must be held at 0.
 
-The memories have typical views only. Every timing figure through them
-carries a 10% derate and is an estimate, as are the power figures, which
-take 2.0 mW for each 256x64 and 2.5 mW for each 64x256.
+Timing models
+-------------
+
+Each model is written in a session of its own, with the libraries of its
+corner alone and the functional constraints without their driving cells. It
+holds the setup and hold of the inputs against their clocks, the
+clock-to-output arcs, both clocks' insertion delays as clock-tree arcs, the
+minimum period and pulse width, and early and late arcs (the early ones in
+the groups with an ``sdf_cond``). The model's voltage and temperature are
+those of the corner's cell libraries.
+
+The delay arcs carry no derate and take the chip's own, as any cell does.
+The setup and hold checks already hold the block's derates (0.95 and 1.05,
+and 0.90 and 1.10 on the memories). Clocks must be propagated through the
+model for its clock-tree arcs to count.
+
+``make compare_views`` reads each model into a fresh timing session behind a
+small wrapper, times the routed block with its parasitics in another, both
+with the block's derates and zero uncertainty, and compares input setup and
+hold and clock-to-output, the worst over the bits of each port. In run 016
+every figure agreed within 0.5 ps at both corners.
+
+Left out or estimated
+---------------------
+
+* The memories have typical timing views only. Every timing figure through
+  them carries a 10% derate and is an estimate, which both models state in
+  a comment.
+* The memory cells of the GDS are empty, as the kit has no layout for them.
+  They must be filled from the memory supplier's layout of the abstracts
+  ``fakeram_256x64.lef`` and ``fakeram7_64x256.lef`` in the kit's asap7
+  platform.
+* The abstract states the bounding box as its size, and the notch only
+  through the obstructions.
+* The hand-off constraints lose the reconvergence credit at the outputs, as
+  given above.
+* The SPEF of both corners come from one set of extraction rules.

@@ -161,22 +161,27 @@ $(FLOW_OUT)/5_3_eco.odb: $(call sums,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl) $(K
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 
-# final DEF and netlist, block abstract, constraints and parasitics
+# final DEF and netlist, block abstract and parasitics
 finish: $(FLOW_OUT)/6_final.def
 
-FINAL_VIEWS := $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.lef $(FLOW_OUT)/6_final.sdc \
+FINAL_VIEWS := $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.lef \
 	$(FLOW_OUT)/6_final_slow.spef $(FLOW_OUT)/6_final_fast.spef
 
-$(FLOW_OUT)/6_final.odb $(FINAL_VIEWS) &: $(call sums,$(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/rcx_m7.rules flow/finish.tcl $(SDC_FILE)) $(KIT_INPUTS)
+$(FLOW_OUT)/6_final.odb $(FINAL_VIEWS) &: $(call sums,$(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/rcx_m7.rules flow/finish.tcl) $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/finish
 	INPUT_ODB=$(FLOW_OUT)/5_3_eco.odb FINISH_STEP=final REPORT_PREFIX=$(REPORTS)/finish/6_final RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
 	RESULT_ODB=$(FLOW_OUT)/6_final.odb RESULT_DEF=$(FLOW_OUT)/6_final.def RESULT_NETLIST=$(FLOW_OUT)/6_final.v \
-	RESULT_LEF=$(FLOW_OUT)/6_final.lef RESULT_SDC=$(FLOW_OUT)/6_final.sdc RESULT_SPEF=$(FLOW_OUT)/6_final_%s.spef \
+	RESULT_LEF=$(FLOW_OUT)/6_final.lef RESULT_SPEF=$(FLOW_OUT)/6_final_%s.spef \
 	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
 
-# timing models, one session a corner, from constraints without a driving cell on the ports
-views: $(FLOW_OUT)/6_final_slow.lib $(FLOW_OUT)/6_final_fast.lib
+# timing models and constraints of both modes, one session a corner and a kind
+VIEW_CORNERS := slow fast
+VIEWS := $(FINAL_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/6_final_$(corner).lib \
+	$(FLOW_OUT)/6_final_func_$(corner).sdc $(FLOW_OUT)/6_final_shift_$(corner).sdc)
 
+views: $(VIEWS)
+
+# constraints of the models, without a driving cell on the ports
 $(FLOW_OUT)/6_final_views.sdc: $(call sums,$(SDC_FILE))
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@
 
@@ -185,6 +190,43 @@ $(FLOW_OUT)/6_final_%.lib: $(call sums,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_fin
 	INPUT_ODB=$(FLOW_OUT)/6_final.odb FINISH_STEP=views CORNER=$* VIEW_SDC=$(FLOW_OUT)/6_final_views.sdc \
 	RESULT_SPEF=$(FLOW_OUT)/6_final_%s.spef RESULT_LIB=$(FLOW_OUT)/6_final_%s.lib \
 	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final_$*.log 2>&1 || (tail -20 $(LOGS)/6_final_$*.log; exit 1)
+
+$(FLOW_OUT)/6_final_func_%.sdc $(FLOW_OUT)/6_final_shift_%.sdc: $(call sums,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_%.spef $(SDC_FILE) $(SHIFT_SDC) flow/finish.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS)
+	INPUT_ODB=$(FLOW_OUT)/6_final.odb FINISH_STEP=constraints CORNER=$* \
+	RESULT_SPEF=$(FLOW_OUT)/6_final_%s.spef RESULT_SDC=$(FLOW_OUT)/6_final_%s_%s.sdc \
+	$(PNR_RUN) flow/finish.tcl > $(LOGS)/6_final_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/6_final_sdc_$*.log; exit 1)
+
+# models read back against the routed block, each timed at each corner in a session of its own
+VIEW_CHECK := $(REPORTS)/views
+VIEW_TOLERANCE ?= 5
+
+$(VIEW_CHECK)/block_%.tsv: $(call sums,$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_%.spef $(FLOW_OUT)/6_final_views.sdc flow/compare_views.tcl) $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(VIEW_CHECK)
+	COMPARE_STEP=block CORNER=$* INPUT_ODB=$(FLOW_OUT)/6_final.odb INPUT_SPEF=$(FLOW_OUT)/6_final_$*.spef \
+	VIEW_SDC=$(FLOW_OUT)/6_final_views.sdc RESULT_TSV=$@ \
+	$(PNR_RUN) flow/compare_views.tcl > $(LOGS)/compare_block_$*.log 2>&1 || (tail -20 $(LOGS)/compare_block_$*.log; exit 1)
+
+$(VIEW_CHECK)/model_%.tsv: $(call sums,$(FLOW_OUT)/6_final_%.lib $(FLOW_OUT)/6_final_views.sdc flow/compare_views.tcl)
+	@mkdir -p $(LOGS) $(VIEW_CHECK)
+	COMPARE_STEP=model CORNER=$* INPUT_LIB=$(FLOW_OUT)/6_final_$*.lib VIEW_SDC=$(FLOW_OUT)/6_final_views.sdc \
+	WRAPPER=$(VIEW_CHECK)/wrapper_$*.v RESULT_TSV=$@ \
+	$(PNR_RUN) flow/compare_views.tcl > $(LOGS)/compare_model_$*.log 2>&1 || (tail -20 $(LOGS)/compare_model_$*.log; exit 1)
+
+compare_views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).tsv $(VIEW_CHECK)/model_$(corner).tsv)
+	COMPARE_STEP=table VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_CHECK=$(VIEW_CHECK) VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+	RESULT_REPORT=$(VIEW_CHECK)/compare.rpt tclsh flow/compare_views.tcl
+
+# hand-off: every view and its comparison with the block
+handoff: views compare_views
+
+# committed copies of the abstract and the models, after a layout change
+update_views: $(FLOW_OUT)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/6_final_$(corner).lib)
+	@mkdir -p views
+	cp $(FLOW_OUT)/6_final.lef views/$(DESIGN).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(FLOW_OUT)/6_final_$(corner).lib views/$(DESIGN)_$(corner).lib;)
+
+.PHONY: compare_views handoff update_views
 
 # layout with the kit's cells, streamed by the open layout tool
 gds: $(FLOW_OUT)/6_final.gds

@@ -70,3 +70,15 @@ reason = "asserted asynchronously and released through the register-port reset s
 
 [power]
 workload = "test=workload,seed=1"
+
+[[rebuilt]]
+committed = "views/tsa.lef"
+built = "build/flow/6_final.lef"
+
+[[rebuilt]]
+committed = "views/tsa_slow.lib"
+built = "build/flow/6_final_slow.lib"
+
+[[rebuilt]]
+committed = "views/tsa_fast.lib"
+built = "build/flow/6_final_fast.lib"
