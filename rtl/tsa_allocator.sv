@@ -110,6 +110,7 @@ module tsa_allocator #(
   logic [31:0]       sweep_in_clear;
   logic [31:0]       sweep_out_clear;
   logic [191:0]      row_in;
+  logic [191:0]      row_out;
   logic              sweep_busy_issue;
   logic [4:0]        sweep_busy_input;
   logic [4:0]        sweep_busy_output;
@@ -362,6 +363,7 @@ module tsa_allocator #(
     .sweep_in_clear (sweep_in_clear),
     .sweep_out_clear(sweep_out_clear),
     .row_in         (row_in),
+    .row_out        (row_out),
     .views_idle     (views_idle),
     .in_view_ce     (in_view_ce),
     .in_view_we     (in_view_we),
@@ -404,6 +406,7 @@ module tsa_allocator #(
     .in_clear        (sweep_in_clear),
     .out_clear       (sweep_out_clear),
     .row_in          (row_in),
+    .row_out         (row_out),
     .busy_issue      (sweep_busy_issue),
     .busy_input      (sweep_busy_input),
     .busy_output     (sweep_busy_output),

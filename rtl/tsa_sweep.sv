@@ -31,6 +31,7 @@ module tsa_sweep #(
   output logic [31:0]       in_clear,
   output logic [31:0]       out_clear,
   input  logic [191:0]      row_in,
+  input  logic [191:0]      row_out,
 
   output logic              busy_issue,
   output logic [4:0]        busy_input,
@@ -112,12 +113,14 @@ module tsa_sweep #(
     end
   end
 
-  // The out-view fields to clear are the outputs of the hits.
+  // The out-view fields to clear are those whose input is a hit. The hit
+  // vector goes to every output field, which routes far better than sending
+  // each hit to the field of its output.
   always_comb begin
     out_clear = '0;
-    for (int v = 0; v < 32; v++) begin
-      for (int u = 0; u < 32; u++) begin
-        if (pending[v] && row_in[6*v +: 5] == 5'(u)) begin
+    for (int u = 0; u < 32; u++) begin
+      for (int v = 0; v < 32; v++) begin
+        if (row_out[6*u+5] && row_out[6*u +: 5] == 5'(v) && pending[v]) begin
           out_clear[u] = 1'b1;
         end
       end

@@ -29,6 +29,7 @@ module tsa_walker #(
   input  logic [31:0]       sweep_in_clear,
   input  logic [31:0]       sweep_out_clear,
   output logic [191:0]      row_in,
+  output logic [191:0]      row_out,
 
   output logic              views_idle,
 
@@ -233,6 +234,7 @@ module tsa_walker #(
   end
 
   assign row_in = in_a;
+  assign row_out = out_a;
 
   // row a edit
   assign in_field_new = {1'b1, edit_output};
@@ -309,6 +311,8 @@ module tsa_walker #(
         else $error("two view accesses issued together");
       assert (!(write_issue && !write_from_b && (in_field_old[5] || out_field_old[5])))
         else $error("new edge written over a valid field");
+      assert (!(sweep_write && $countones(sweep_in_clear) != $countones(sweep_out_clear)))
+        else $error("sweep clears %0d in-view and %0d out-view fields", $countones(sweep_in_clear), $countones(sweep_out_clear));
       for (int v = 0; v < 32; v++) begin
         assert (!(sweep_write && sweep_in_clear[v] && !(in_a[6*v+5] && sweep_out_clear[in_a[6*v +: 5]] && out_a[6*in_a[6*v +: 5] +: 6] == {1'b1, 5'(v)})))
           else $error("released edge of input %0d missing from the out-view row", v);
