@@ -253,7 +253,8 @@ set cfg_bits [port_bits xbar_cfg]
 set half_bits [expr {[llength $cfg_bits] / 2}]
 set vertical_names [concat [port_bits xbar_slot] xbar_strobe xbar_cfg_valid [lrange $cfg_bits 0 [expr {$half_bits - 1}]]]
 set horizontal_names [lrange $cfg_bits $half_bits end]
-set corner_space 1.0
+# The crossbar pins keep 3 um from the inner corner of the notch, where the corner cuts the routing capacity.
+set corner_space 3.0
 set start [on_track [expr {$notch_y + $corner_space + ([llength $vertical_names] - 1) * $pin_step}] $m4_step]
 if {$start + $pin_step > $height} {
   error "floorplan: the vertical notch edge is too short for the crossbar pins"
