@@ -21,6 +21,8 @@ UTILIZATION_TARGET := 52
 UTILIZATION_TOLERANCE := 1
 SLVT_LIMIT := 35
 GRID_TRACK_LIMIT := 25
+CLOCK_SKEW_LIMIT := 40
+CLOCK_MEMORY_OFFSET := -100:0
 
 OWN_CHECK_NAMES := scan_shift xprop utilization slvt_share grid_tracks upper_layers clock_trees_func clock_trees_shift
 OWN_CHECK_TARGETS := check-scan-shift check-xprop check-utilization check-slvt check-grid-tracks check-upper-layers \
@@ -95,13 +97,14 @@ check-grid-tracks:
 check-upper-layers:
 	$(call run_check,upper_layers,FLOW_HOME=$(FLOW_HOME) FINAL_GDS=$(FINAL_GDS) $(PYTHON_EXE) checks/layers.py)
 
-# clock insertion delay and skew in each mode
+# insertion and skew at the flops and memory clock offsets in each mode
 check-clock-trees: check-clock-trees-func check-clock-trees-shift
 
 check-clock-trees-func check-clock-trees-shift: check-clock-trees-%:
 	$(call run_check,clock_trees_$*,$(LAYOUT_CHECK_ENV) FINAL_DEF=$(FINAL_DEF) CLOCK_MODE=$* \
 	CLOCK_SDC=constraints/$*.sdc CLOCK_RULES=$(CLOCK_RULES) CLOCK_SPEF=$(CLOCK_SPEF) \
-	CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(OWN_CHECK_RUN) checks/clock_trees.tcl)
+	CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MEMORY_OFFSET=$(CLOCK_MEMORY_OFFSET) \
+	$(OWN_CHECK_RUN) checks/clock_trees.tcl)
 
 # every check, whatever the others give, then the table of figures
 own-checks:

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] layout_views.tcl]
 require_file $check $::env(FINAL_DEF)
 require_file $check $::env(CLOCK_SDC)
 set lib_dir $platform_dir/lib/NLDM
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+lassign [split $::env(CLOCK_MEMORY_OFFSET) :] offset_low offset_high
 
 # slow and fast corners, LVT and SLVT
 # The memories have a typical view only, which both corners take.
@@ -35,6 +37,8 @@ if {$::env(CLOCK_PARASITICS) ni {placement extracted}} {
 }
 if {$::env(CLOCK_PARASITICS) eq "placement"} {
   source $::env(KIT_DIR)/setRC.tcl
+  # The kit's clock wire of 51 ohm/um puts the estimates far off the routed tree, which runs on M4 to M7.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "clock_trees: parasitics estimated from placement, so the figures are estimates"
 } else {
@@ -69,7 +73,7 @@ if {abs([sta::unit_scale time] / 1e-12 - 1) > 1e-6} {
   exit 1
 }
 
-# register and memory clock pins of each clock, every one on clk or csr_clk
+# flop and memory clock pins of each clock, every one on clk or csr_clk
 set reached {}
 foreach clock_name {clk csr_clk} {
   set clock [get_clocks -quiet $clock_name]
@@ -77,16 +81,24 @@ foreach clock_name {clk csr_clk} {
     puts "FAIL $check: $::env(CLOCK_SDC) defines no clock $clock_name"
     exit 1
   }
-  set sinks [all_registers -clock_pins -clock $clock]
-  if {![llength $sinks]} {
-    puts "FAIL $check: no register clock pin on $clock_name"
+  set flops($clock_name) {}
+  set memories($clock_name) {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    dict set reached [get_full_name $pin] $clock_name
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend memories($clock_name) $pin
+    } else {
+      lappend flops($clock_name) $pin
+    }
+  }
+  if {![llength $flops($clock_name)]} {
+    puts "FAIL $check: no flop clock pin on $clock_name"
     exit 1
   }
-  foreach pin $sinks {
-    dict set reached [get_full_name $pin] $clock_name
+  foreach {kind pins} [list flops $flops($clock_name) memories $memories($clock_name)] {
+    puts "FIGURE clock_${mode}_${clock_name}_$kind [llength $pins]"
+    puts "PASS clock_${mode}_${clock_name}_$kind"
   }
-  puts "FIGURE clock_${mode}_${clock_name}_sinks [llength $sinks]"
-  puts "PASS clock_${mode}_${clock_name}_sinks"
 }
 set unreached [lmap pin [all_registers -clock_pins] {
   expr {[dict exists $reached [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
@@ -96,26 +108,120 @@ if {[llength $unreached]} {
   exit 1
 }
 
-# insertion delay and skew at the register and memory clock pins
-# The figures are those of the timer's latency report for rising edges: the largest late arrival, the smallest early
-# arrival and their difference.
-foreach clock_name {clk csr_clk} {
-  set clock [get_clocks $clock_name]
-  foreach corner {slow fast} {
-    sta::redirect_string_begin
-    report_clock_latency -clocks $clock -scenes $corner -digits 1
-    set report [sta::redirect_string_end]
-    set section [lindex [split [regsub -all {\n\s*\n} $report "\f"] "\f"] 0]
-    if {![regexp {rise -> rise} $section]
-        || ![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $section -> minimum maximum]
-        || ![regexp -line {^\s*(-?[0-9.]+)\s+skew\s*$} $section -> skew]} {
-      puts "FAIL $check: unparsed latency report of $clock_name at the $corner corner:\n$report"
-      exit 1
+# late arrival of the rising edge at a clock pin, empty where the edge does not reach it
+# Every figure takes the late arrival, so that the gap between early and late derates stays out of skew and offsets.
+proc late_arrival {pin clock_name corner} {
+  global check
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set report [sta::redirect_string_end]
+  if {[regexp -line "^\\($clock_name \\^\\) r \[^:\]+:(-?\[0-9.\]+) " $report -> late]} {
+    return $late
+  }
+  if {![regexp -line "^\\($clock_name \[v^\]\\) " $report]} {
+    puts "FAIL $check: unparsed arrival of $clock_name at [get_full_name $pin], $corner corner:\n$report"
+    exit 1
+  }
+  return ""
+}
+
+# clock gate on the way to a clock pin that the mode holds open
+# The timer passes no rising edge through an ICG whose SE or ENA is held at 1, so the flops behind it have no arrival
+# in the shift mode. Those are counted apart, and any other flop without one fails.
+proc held_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-    set prefix clock_${mode}_${corner}_${clock_name}
-    foreach {name value} [list max_insertion_ps $maximum min_insertion_ps $minimum skew_ps $skew] {
-      puts "FIGURE ${prefix}_$name $value"
-      puts "PASS ${prefix}_$name"
+    if {$driver eq "NULL"} {
+      return ""
     }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      foreach enable {SE ENA} {
+        if {[sta::pin_sim_logic_value [get_pins [$driver getName]/$enable]] eq "1"} {
+          return [$driver getName]
+        }
+      }
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc figure {name value {limit ""} {low ""} {high ""}} {
+  global failed
+  puts [format "FIGURE %s %.1f" $name $value]
+  if {$limit ne ""} {
+    puts "LIMIT $name $limit"
+  }
+  if {($low ne "" && $value < $low) || ($high ne "" && $value > $high)} {
+    puts [format "FAIL %s: %.1f ps against a limit of %s ps" $name $value $limit]
+    set failed 1
+  } else {
+    puts "PASS $name"
   }
 }
+
+# insertion and skew at the flops, gated ones included, and memory offsets from the flops' mean
+set failed 0
+foreach clock_name {clk csr_clk} {
+  foreach corner {slow fast} {
+    set prefix clock_${mode}_${corner}_${clock_name}
+    set arrivals {}
+    set held 0
+    foreach pin $flops($clock_name) {
+      set arrival [late_arrival $pin $clock_name $corner]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      } elseif {[held_gate $pin] ne ""} {
+        incr held
+      } else {
+        puts "FAIL $check: no rising edge of $clock_name reaches [get_full_name $pin] at the $corner corner"
+        exit 1
+      }
+    }
+    puts "FIGURE ${prefix}_flops_behind_held_gates $held"
+    puts "PASS ${prefix}_flops_behind_held_gates"
+    if {![llength $arrivals]} {
+      puts "FAIL $check: no flop of $clock_name has an arrival at the $corner corner"
+      exit 1
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set flop_mean [mean $arrivals]
+    figure ${prefix}_insertion_min_ps $earliest
+    figure ${prefix}_insertion_mean_ps $flop_mean
+    figure ${prefix}_insertion_max_ps $latest
+    figure ${prefix}_flop_skew_ps [expr {$latest - $earliest}] "<=$skew_limit" "" $skew_limit
+    if {![llength $memories($clock_name)]} {
+      continue
+    }
+    set offsets {}
+    foreach pin $memories($clock_name) {
+      set arrival [late_arrival $pin $clock_name $corner]
+      if {$arrival eq ""} {
+        puts "FAIL $check: no rising edge of $clock_name reaches [get_full_name $pin] at the $corner corner"
+        exit 1
+      }
+      lappend offsets [expr {$arrival - $flop_mean}]
+    }
+    set window $offset_low..$offset_high
+    figure ${prefix}_memory_offset_min_ps [tcl::mathfunc::min {*}$offsets] $window $offset_low $offset_high
+    figure ${prefix}_memory_offset_mean_ps [mean $offsets]
+    figure ${prefix}_memory_offset_max_ps [tcl::mathfunc::max {*}$offsets] $window $offset_low $offset_high
+  }
+}
+exit $failed

@@ -65,11 +65,19 @@ proc leaf_nets {net} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
+  }
+  return NULL
+}
+
+proc driver_location {net} {
+  set iterm [driver $net]
+  if {$iterm ne "NULL"} {
+    return [[$iterm getInst] getLocation]
   }
   foreach bterm [$net getBTerms] {
     lassign [$bterm getFirstPinLocation] found x y
@@ -78,11 +86,9 @@ proc driver_location {net} {
   error "cts: [$net getName] has no driver"
 }
 
-# memories onto the register tree
-# Each memory takes a buffer of its own beside its clock pin, fed from the net two levels above the nearest leaf
-# buffer, so that it is clocked a little before the registers around it and its 50 ps of hold are met by the tree.
-# Hung on a leaf, the pin loads it with 25 fF and came 70 ps late. One level up it was still 27 ps late.
+# hook net of each memory, two levels above its nearest leaf
 set dbu [$block getDbUnitsPerMicron]
+set hooks {}
 foreach entry $memory_clocks {
   lassign $entry inst net
   set pin [$inst findITerm clk]
@@ -102,19 +108,40 @@ foreach entry $memory_clocks {
   }
   set branch $best
   for {set level 0} {$level < 2} {incr level} {
-    foreach iterm [$branch getITerms] {
-      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-        set branch [[[$iterm getInst] findITerm A] getNet]
-        break
-      }
+    set iterm [driver $branch]
+    if {$iterm eq "NULL" || [[$iterm getInst] findITerm A] eq "NULL"} {
+      error "cts: the tree above [$best getName] for [$inst getName] ends at [$branch getName]"
     }
+    set branch [[[$iterm getInst] findITerm A] getNet]
   }
-  $pin connect $branch
-  set name [string map {. _} [$inst getName]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock -net_name ${name}_clock
-  puts [format "cts: %s on a buffer from %s, %.1f um from the nearest leaf" [$inst getName] [$branch getName] \
-    [expr {double($best_distance) / $dbu}]]
+  dict lappend hooks [$branch getName] $inst
+  puts [format "cts: %s %.1f um from its nearest leaf %s" [$inst getName] [expr {double($best_distance) / $dbu}] \
+    [$best getName]]
+}
+
+# memories onto the register tree
+# A memory is clocked a stage ahead of the registers on its nearest leaf, so that its 50 ps of hold are met by the tree.
+# Its own buffer, beside its clock pin, hangs on a copy of the buffer that drives the hook net, placed beside that
+# buffer and fed from the same net. Hung on the hook net itself, the long branches to up to five memories loaded a net
+# of the balanced tree, and the registers below it came some 10 ps after those below a lighter one.
+dict for {hook_name insts} $hooks {
+  set hook_driver [[driver [$block findNet $hook_name]] getInst]
+  set feed [[$hook_driver findITerm A] getNet]
+  set buffer_pins {}
+  foreach inst $insts {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    $pin connect $feed
+    set name [string map {. _} [$inst getName]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock -net_name ${name}_clock
+    lappend buffer_pins [get_pins [[[driver [$pin getNet]] getInst] getName]/A]
+  }
+  lassign [$hook_driver getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $buffer_pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name [$hook_driver getName]_memories -net_name ${hook_name}_memories
+  puts "cts: [join [lmap inst $insts {$inst getName}] {, }] on a copy of [$hook_driver getName], fed from [$feed getName]"
 }
 detailed_placement
 
