@@ -8,6 +8,30 @@ if {$::env(PLACE_STEP) eq "global"} {
   # scan_en gets its own tree once the chains are stitched, so the placer's repair leaves it alone
   set scan_en [[[ord::get_db_block] findBTerm scan_en] getNet]
   $scan_en setDoNotTouch 1
+
+  # pin channels of the memory row
+  # Logic that the placer spreads into the narrow channels between facing 256x64 competes with the pin access of
+  # both macros. Soft blockages keep global placement out of them, while repair and legalisation may still put
+  # the buffers of the memory inputs there.
+  set block [ord::get_db_block]
+  set row {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+      set box [$inst getBBox]
+      lappend row [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set row [lsort -integer -index 0 $row]
+  set channel_limit [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+    if {$gap > 0 && $gap < $channel_limit} {
+      set blockage [odb::dbBlockage_create $block [lindex $left 1] [[$block getCoreArea] yMin] [lindex $right 0] \
+        [expr {min([lindex $left 2], [lindex $right 2])}]]
+      $blockage setSoft
+    }
+  }
+
   global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 }
 
