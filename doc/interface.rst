@@ -204,15 +204,28 @@ pair:
 A sweep reads the frame row by row and, in each row, releases every slot of
 a pair that is still above its target when the row is read. Each such slot
 is cleared in the frame and in the pair's allocated count together. A pair
-is never released below the target that it had when its row was read. The
-sweep continues round the frame until no pair is above its target; then the
-allocator serves short pairs again from the first pair word.
+is never released below the target that it had when its row was read; a
+target raised while that row is being released can leave the pair below
+its new target, and it is then served again. The sweep works in turns of
+at most 16 rows, and between two turns the allocator serves the short pairs
+of one pair word, so short pairs are served while targets keep falling. At
+every point the change of the total allocated count equals the direct
+assignments and swaps less the releases, as counted by DIRECT_COUNT,
+SWAP_COUNT and RELEASE_COUNT.
 
 The allocator is settled, and STATUS bit 0 is 1, when it is enabled, no
 stream word or register write is pending, no operation is in flight, no
 pair is above its target and one complete round has found no pair to
-serve. Any change of a target clears
-settled. Once settled, the allocator stays quiet until a target changes.
+serve. Every target write clears settled, a stream word with set, add or
+subtract and a PAIR write alike, even one that leaves the target as it was;
+the next complete round without changes sets it again. A stream word with
+operation 3 and a register read do not clear it. Once settled, the
+allocator stays quiet until a target is written.
+
+When CONTROL enable is cleared, the allocator stops within 150 core cycles:
+a direct run stops at once, a path swap that has started finishes, and a
+sweep finishes the row that it is releasing. No count, counter or slot
+changes after that until enable is set again.
 
 A pair that is short is served within one round after its input and output
 both have a free slot. The frame under construction always satisfies:

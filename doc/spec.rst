@@ -81,6 +81,26 @@ completes at once with ``csr_err``.
 The minimum reset lengths, derived from these stages, are in the interface
 chapter.
 
+The ``clk`` tree is built from BUFx12 cells to a skew limit of 40 ps. Every
+flop of ``clk``, the flops behind the clock gates included, is balanced to
+within 40 ps at the slow and the fast corner, with the clock gates on the
+same level of the tree as the free branches. The twelve memories are taken
+off the clock while the tree is built. Each then gets a buffer of its own
+beside its clock pin, fed from a copy of the tree buffer two levels above
+its nearest leaf, so that it is clocked one buffer stage ahead of the
+registers around it and adds no load to the balanced tree. Every memory
+clock pin arrives between 0 and 100 ps before the mean arrival at the
+flops, about 50 ps at the slow corner and 25 ps at the fast one. This lead
+meets the memories' 50 ps hold time from the flops that write them with few
+hold buffers. It is taken from the setup of the write paths into the
+memories, which have over 400 ps of slack, and it adds to the read paths.
+Skew and offsets are taken between late arrivals of the rising edge, so the
+on-chip variation derates are not counted in them. The own clock check
+reports the flop skew and the memory offset as separate figures. In the
+shift mode the timer passes no rising edge through a clock gate held open
+by ``scan_en``, so the flops behind the gates are measured in the
+functional mode only. The ``csr_clk`` tree has 66 flops and no memory.
+
 Memories
 --------
 
@@ -211,14 +231,20 @@ Rounds
   toggled, and then starts again at word 0. A waiting stream word clears
   settled, and a register read does not. When enable falls, a direct run
   stops at once, a swap that has started finishes, and a sweep stops after
-  the row release in progress. After a sweep the scanner starts a new round
-  at word 0.
+  the row release in progress. The longest of these, a swap of 62 edges or
+  a row release of 32 hits, ends within 150 cycles. A sweep's turn keeps the
+  scanner's place in its round.
 
 Target updates
   Stream words and register writes to the open word change the flop copy.
   To any other word they are read-modify-writes of ``u_req_mem``, which never
   overlap on one word. The open word is written back whole when the scanner
   leaves it, and it is the only copy of that word that may change meanwhile.
+  A word is loaded only when no read-modify-write of it is in flight, a write
+  to a word that is being loaded waits until the word is open, and a write
+  in the cycle in which the word closes goes into the write-back. A
+  read-modify-write of a closed word starts after its write-back, so it
+  reads the written word (design review F2).
 
 Release sweep
 -------------
@@ -230,22 +256,31 @@ write of the sweep) loads the word's 16 bits of the mask in the next cycle
 from the data written, so the mask always describes the memory. The open
 word is not in the mask until it is written back.
 
-A sweep is needed while any mask bit is set or a pair of the open word is
-above its target. The scanner then finishes its current pair, writes back
-and closes its open word, and starts no new one. The sweep starts once no
-assignment or swap is in flight and the busy ports are idle. It first drops
-the busy-row caches: every cache change has already been written to memory
-in the next cycle, so dropping them loses nothing, and the next fetch after
-the sweep reads the rows that the sweep left (design review Q1). With the
-open word closed, every count and target lives in ``u_req_mem`` alone, and
-target writes and the sweep's count writes are all read-modify-writes of
-the one pipeline, which never overlaps two on one word (design review Q2).
+The scanner serves short pairs only. When it closes a word while any mask
+bit is set or a pair of that word is above its target, it writes the word
+back and yields, and the sweep takes a turn. A turn covers at most 16 rows,
+or fewer when the mask clears. The scanner then loads the next word of its
+round, serves it, and yields again, so that short pairs keep being served
+for as long as targets keep falling (design review F1). A release counts as
+a change of the round, so the allocator settles only after a complete round
+without releases, assignments or target changes, with the mask clear.
+
+A turn starts once the scanner holds no word, no assignment or swap is in
+flight and the busy ports are idle. It first drops the busy-row caches:
+every cache change has already been written to memory in the next cycle, so
+dropping them loses nothing, and the next fetch after the turn reads the
+rows that the sweep left (design review Q1). With no word open, every count
+and target lives in ``u_req_mem`` alone, and target writes and the sweep's
+count writes are all read-modify-writes of the one pipeline, which never
+overlaps two on one word (design review Q2).
 
 The sweep reads the in-view and out-view rows of slot s together, one row
-pair at a time, with s rotating from where the last sweep stopped. For each
-valid field (i, j) of the in-view row it looks up mask bit (i, j); for each
-valid field (j, i) of the out-view row it looks up the same bit. The hits
-of a row form one row release:
+pair at a time, with s rotating from where the last turn stopped. Each
+valid field (i, j) of the in-view row whose mask bit (i, j) is set is a hit.
+The decision is taken from the in-view alone, and the out-view fields to
+clear are the outputs of the hits, so a slot is counted once (design review
+F7). The lookup waits while a write of ``u_req_mem`` has not yet reached the
+mask. The hits of a row form one row release:
 
 * both view rows are written once, with the hit fields cleared;
 * for each hit, one every two cycles, bit s of busy row i and of busy row j
@@ -254,17 +289,18 @@ of a row form one row release:
   ``u_req_mem``;
 * the lookup of the next row waits until every count write of the row has
   reached the mask, so a pair is never released below the target that it
-  had at its lookup. A row holds each input and each output once, so the
-  hits of one row never touch one busy row or one pair twice.
+  had in ``u_req_mem`` at its lookup. A row holds each input and each
+  output once, so the hits of one row never touch one busy row or one pair
+  twice.
 
 A row release, once its view rows are written, completes on all five
 memories. Enable low and a commit pause stop the sweep only before the next
 row's read (design review Q3). A target write during a sweep only changes
 the mask; a pair that becomes over after the sweep has passed its slots is
-found when the sweep comes round to them. The sweep ends when the mask is
-clear and no count write is in flight. The scanner then starts a new round
-at word 0, in which short pairs are served, including pairs that were
-blocked before the releases made room at their input or output.
+found when the sweep comes round to them. A target raised after the lookup
+of its row can leave the pair one slot below its new target, and the
+scanner then serves it again. The sweep stops when the mask is clear and no
+count write is in flight.
 
 The full flags follow every busy write, the sweep's included, so a pair
 blocked at a full port becomes eligible again as soon as a release frees
