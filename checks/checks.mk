@@ -17,8 +17,9 @@ CLOCK_SPEF ?=
 CLOCK_PARASITICS ?= extracted
 
 # targets of the specification
-UTILIZATION_TARGET := 52
-UTILIZATION_TOLERANCE := 1
+# 52 % at the RTL freeze, and up to 5 points more from the release sweep in the same outline
+UTILIZATION_LOW := 52
+UTILIZATION_HIGH := 57
 SLVT_LIMIT := 35
 GRID_TRACK_LIMIT := 25
 CLOCK_SKEW_LIMIT := 40
@@ -80,7 +81,7 @@ check-xprop: $(FAKERAM_MODEL)
 # utilization over the L
 check-utilization:
 	$(call run_check,utilization,$(LAYOUT_CHECK_ENV) FLOORPLAN_DEF=$(FLOORPLAN_DEF) FINAL_DEF=$(FINAL_DEF) \
-	UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	UTILIZATION_LOW=$(UTILIZATION_LOW) UTILIZATION_HIGH=$(UTILIZATION_HIGH) \
 	$(OWN_CHECK_RUN) checks/utilization.tcl)
 
 # SLVT share of the standard cells

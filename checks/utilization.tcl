@@ -51,18 +51,16 @@ proc utilization {stage def_file} {
 }
 
 # floorplan, before repair
-set target $::env(UTILIZATION_TARGET)
-set tolerance $::env(UTILIZATION_TOLERANCE)
+set low $::env(UTILIZATION_LOW)
+set high $::env(UTILIZATION_HIGH)
 set floorplan [utilization floorplan $::env(FLOORPLAN_DEF)]
-set low [expr {$target - $tolerance}]
-set high [expr {$target + $tolerance}]
 puts [format "FIGURE utilization_floorplan_pct %.2f" $floorplan]
 puts "LIMIT utilization_floorplan_pct $low..$high"
 set missed 0
 if {$floorplan >= $low && $floorplan <= $high} {
   puts "PASS utilization_floorplan_pct"
 } else {
-  puts [format "FAIL utilization_floorplan_pct: %.2f %% is outside %s %% +/- %s" $floorplan $target $tolerance]
+  puts [format "FAIL utilization_floorplan_pct: %.2f %% is outside %s to %s %%" $floorplan $low $high]
   set missed 1
 }
 

@@ -105,7 +105,13 @@ set die_area [expr {abs($die_area) / 2 / ($dbu * $dbu)}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $die_area}]
 puts [format "floorplan: cells %.1f um2, taps %.1f um2, macros %.1f um2, L area %.1f um2, utilization %.2f %% (%.2f %% with taps)" \
   $cell_area $tap_area $macro_area $die_area $utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $die_area}]]
-check "utilization at the floorplan within 52 +/- 1 %" [expr {abs($utilization - 52) <= 1}] [format "%.2f %%" $utilization]
+# The outline was fixed at the RTL freeze for 52 % utilization. The release sweep, added after the freeze, keeps that
+# outline and raises the utilization by its cells, which the plan puts at about 4 points.
+set frozen_outline [lsort {{0 0} {232740 0} {232740 88020} {139644 88020} {139644 146880} {0 146880}}]
+set outline_nm [lsort [lmap point $points {lmap value $point {expr {round($value * 1000.0 / $dbu)}}}]]
+check "outline as frozen, 232.74 x 146.88 um with the notch from (139.644, 88.020)" [expr {$outline_nm eq $frozen_outline}] \
+  [join [lmap point $points {format "(%.3f, %.3f)" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]}]]
+check "utilization at the floorplan within 52 to 57 %" [expr {$utilization >= 52 && $utilization <= 57}] [format "%.2f %%" $utilization]
 
 # the placed design
 read_def $::env(PLACED_DEF)
