@@ -14,3 +14,9 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 013,gds,256,86.3,0.0,5.0,0,0,4436.1,32297,same scripts with the 0.096 um gap between the busy maps and frozen RTL; sign-off slack electrical clocks pass
 014,signoff,256,118.4,0.0,3.8,0,98,4514.4,33518,first make signoff from a clean checkout of 6d71cad; 27 checks pass; drc fails on M4 spacing inside the memory cells of the GDS; record has no row yet
 015,signoff,256,118.4,0.0,3.8,0,0,4514.4,33518,make signoff from a clean checkout of 66f37b6; SIGNOFF PASS with 28 checks; own checks pass; figures recorded
+018,route,256,118.5,0.0,21.6,2,,5289.2,37608,release sweep (df2e9f0 RTL before turns) in the frozen outline; floorplan 55.8 %; global route two cells over capacity at the inner notch corner and in the readout band; stops
+019,route,256,113.7,0.0,21.0,1,,5287.6,37704,crossbar pins 3 um from the notch corner and sweep turns; the corner is clear; one cell left near (148.2 71.8) um in the readout band
+020,route,256,152.4,0.0,8.5,0,404,,,same with the 0.22 reserve trial set aside: routed with only the 404 notch markers of the router's own checker
+021,route,256,,,,1,,5264.1,37358,out-view clears by broadcast (d3b01f0); one cell over at the pin face of u_out_view_0 (70.7 31.4) um
+022,route,256,193.8,0.0,3.7,0,404,,,soft blockages over the pin channels of the memory row; routed; trials with a 0.10 reserve on M4 or 0.20 on M2-M7 also routed and were not taken
+023,gds,256,176.8,0.0,5.4,0,404,5444.3,39021,first whole layout of the sweep (8849eda) with the new memory clock buffers; sign-off slack electrical routing placement size pass; own checks pass but the old 52 +/- 1 % utilization bound
