@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R11 come from
-the first review, S1 to S5 from a second reading of the plan.
+the first review, S1 to S5 from a second reading of the plan, Q1 to Q5 from
+the review of the release sweep, and F1 to F8 from a reading of the changed
+specification alone against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -107,9 +109,10 @@ the first review, S1 to S5 from a second reading of the plan.
        update that lowers 512 pairs takes about 37,000 cycles, and the
        workload has no releases.
      - high
-     - None yet. The specification states the release cost, and the case
-       stays open.
-     - ``test=release`` (function only)
+     - Releases are made by a sweep of the frame driven by an over mask of
+       1,024 bits, one a pair.
+     - ``test=lower``, ``test=mixed`` (update cycles against the limit),
+       ``test=release``
    * - S3
      - After a register-port reset, the acknowledge of an older access
        completes a newer one.
@@ -131,3 +134,89 @@ the first review, S1 to S5 from a second reading of the plan.
      - The read data and error registers have no reset and are loaded only
        when an access completes.
      - ``test=review``
+   * - Q1
+     - Lowering (5,20) by 4 clears busy bits of input 5 in memory while its
+       row is cached with (5,3) blocked; the cache is never fetched again,
+       or is written back over the clears as phantom busy slots.
+     - high
+     - The busy-row caches, written through at every change, are dropped
+       at the start of each sweep turn.
+     - ``test=sweep`` (lowered pairs of a cached, blocked input)
+   * - Q2
+     - The sweep decrements a count in memory while the open word holds a
+       stale copy, whose write-back brings the mask bit back, and a second
+       slot is released.
+     - high
+     - The sweep runs only while no word is open, and the open word is
+       written back before a turn.
+     - ``test=sweep`` (lowering aimed at the served word at every offset)
+   * - Q3
+     - Enable or a commit pause stops a release between its busy and view
+       writes, and a later assignment books the slot twice.
+     - medium
+     - A row release completes on all five memories; enable and a pause
+       stop the sweep only before the next row.
+     - ``test=sweep`` (enable dropped and commit requested across a sweep)
+   * - Q4
+     - The budget of 512 moved circuits left out that raises wait while
+       pairs are over and share the request-memory port.
+     - low
+     - Budget corrected; the bench measures the mixed update.
+     - ``test=mixed``
+   * - Q5
+     - The sweep's area was understated.
+     - low
+     - Area taken from synthesis; the frozen outline holds it at 55.8% at
+       the floorplan.
+     - synthesis, ``make place``
+   * - F1
+     - A steady stream of lowered targets keeps the mask set, the sweep
+       never ends, and a raised pair waits until the stream stops.
+     - high
+     - The sweep works in turns of 16 rows, the scanner serves one word
+       between turns and keeps its place in the round.
+     - ``test=sweep`` (a raised pair served while lowering continues),
+       ``test=mixed``
+   * - F2
+     - The specification did not order a word's load and write-back
+       against other writes of the request memory.
+     - high
+     - Specified: a load waits for a read-modify-write in flight, writes to
+       a word being loaded wait, and a read-modify-write of a closed word
+       reads its write-back.
+     - ``test=review`` (updates aimed at the served word), ``test=sweep``
+   * - F3
+     - A stream word that leaves a target unchanged could be read as
+       clearing settled for good.
+     - medium
+     - Specified: every target write clears settled until the next clean
+       round; a word with operation 3 and a register read do not.
+     - ``test=sweep`` (settled after a rewrite of the same target)
+   * - F4
+     - Nothing bounds when the allocator stops after enable is cleared.
+     - medium
+     - Specified: within 150 core cycles.
+     - ``test=sweep`` (counts unchanged from 150 cycles after enable falls)
+   * - F5
+     - A target raised while its row is released leaves the release count
+       above the net lowering, with no rule to check.
+     - low
+     - Specified: the change of the total allocated count equals direct
+       assignments and swaps less releases.
+     - every update run (counter identity)
+   * - F6
+     - The budget assumed one sweep after the whole stream.
+     - low
+     - The budget gives per-row costs, and the bench measures the totals.
+     - ``test=lower``, ``test=mixed``
+   * - F7
+     - A hit looked up in both views could be counted twice.
+     - low
+     - Hits are taken from the in-view alone; the out-view fields to clear
+       follow from them.
+     - walker assertion on every row release, frame check after every run
+   * - F8
+     - The floorplan figures predated the sweep.
+     - low
+     - Figures updated from synthesis and layout.
+     - ``make place``, sign-off

@@ -356,8 +356,9 @@ about four hits a row, about 19 cycles a row and 4,900 cycles a sweep,
 while the stream and the count writes take about 4,100 cycles of the
 request memory port. In the second, 512 pairs are lowered by one and 512
 others raised by one in one interleaved stream: the lowered pairs are
-released by sweeps that run while the stream arrives, and the raised pairs
-are then served by the scanner at about ten cycles a pair. The reference
+released by the sweep's turns while the stream arrives, and the raised
+pairs are served by the scanner between the turns and after the last one,
+at about ten cycles a pair. The reference
 model prints its cycle estimate for each of the three workloads, and the
 bench measures the real figures against the limit of 16,000 cycles.
 
@@ -379,8 +380,8 @@ Floorplan
 The outline is an L: a bounding box W by H with the northeast 0.4W by 0.4H
 left to the crossbar neighbour. The macros take about 11,000 um2 (nine
 256x64 of 16.72 by 42.0 um and three 64x256 of 33.25 by 46.8 um). With the
-synthesised cell area, a utilisation of 52% over the L fixes W and H. The
-floorplan script derives them from the netlist.
+synthesised cell area of the RTL freeze, a utilisation of 52% over the L
+fixed W and H, and the floorplan script takes them as given since.
 
 ==========================  ===================================================
 region                      contents
@@ -397,10 +398,12 @@ south arm under the notch   the live macros in the same row next to the
 south edge                  register port and its handshake
 ==========================  ===================================================
 
-The synthesised netlist has 28,295 cells at ``FRAME`` = 256, well below the
-46,000 first estimated, so ``FRAME`` stays at its largest value. With the
-scan flops in, the cells take 4,052 um2 and the macros 10,989 um2, which
-gives this outline at 52% over the L:
+The netlist of the RTL freeze had 28,295 cells at ``FRAME`` = 256, well
+below the 46,000 first estimated, so ``FRAME`` stays at its largest value.
+With the scan flops in, its cells took 4,052 um2 and the macros 10,989 um2,
+which fixed this outline at 52% over the L. The release sweep, added after
+the freeze, brings the netlist to 34,582 cells and 5,024 um2 in the same
+outline:
 
 ==============================  ==================
 figure                          value
@@ -409,7 +412,8 @@ bounding box W x H              232.74 x 146.88 um
 bounding box area               34,185 um2
 notch, from (x, y)              (139.644, 88.020)
 core area of the L              28,705 um2
-utilisation at the floorplan    52.4%
+utilisation at the freeze       52.4%
+utilisation with the sweep      55.8%
 column gap for the west pins    6.48 um
 logic band under the notch      46.0 um
 ==============================  ==================
