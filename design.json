@@ -39,14 +39,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=lower +seed=1",
+      "+test=mixed +seed=1",
       "+test=resets +seed=1",
       "+test=oversub +seed=1",
       "+test=release +seed=1",
       "+test=commit +seed=1",
       "+test=backpressure +seed=1",
       "+test=review +seed=1",
-      "+test=workload +seed=2",
       "+test=review +seed=2",
+      "+test=sweep +seed=1",
       "+test=swaps +seed=1"
     ]
   },

@@ -470,15 +470,164 @@ Verification
 
 The reference model (``model/tsa_model.sv``) keeps the targets from the
 stream and register writes, checks the frame read back through the crossbar
-port, and estimates swap counts and cycles for a workload. The self-checking
-testbench (``tb/``) is written from the interface chapter. After every run
-that builds a frame it commits, reads every slot through strobes and checks
-that each row is a partial permutation, that each pair's slot count equals
-its allocated count, and that every pair is at its target unless its input
-or output is full. The runs are listed in the testbench's design file.
+port, and estimates the cycles of an update. The self-checking testbench
+(``tb/``) is written from the interface chapter. After every run that
+builds a frame it commits, reads every slot through strobes and checks that
+each row is a partial permutation, that each pair's slot count equals its
+allocated count, and that every pair is at its target unless its input or
+output is full. BLOCKED must equal the number of short pairs. A pair left
+short while the frame shows a free slot at both of its ends means a busy
+bit that no longer follows the frame, so the same check covers the busy
+maps.
 
-Two mutants of the sign-off's draw survive every run. One inverts a bit of
-the scanner's blocked mask in its closing state, which is cleared before it
-is read again. The other inverts the reset value of the clock-gate enable of
-the busy-map write registers, which are loaded again with every busy-map
-write. Neither changes what the ports show.
+The runs are listed in the testbench's design file.
+
+=====================  ======================================================
+run                    contents
+=====================  ======================================================
+``workload``           direct rate, all-raise update, readout latency
+``lower``              all-lower update
+``mixed``              mixed update
+``resets``             each reset in every register-port cycle of a read and
+                       of a write, under stream traffic
+``oversub``            oversubscribed inputs and outputs, then relieved
+``release``            counters past 4,096, targets lowered by every kind of
+                       write, refill
+``commit``             commits with strobes running, stopped and skipped,
+                       aborts, a commit during allocation
+``backpressure``       saturation, register map, stream gaps against
+                       register writes
+``review``, two seeds  design review R1 to R11 and S1 to S5
+``sweep``              design review Q1 to Q3
+``swaps``              wrapped free-slot searches, hop rate
+=====================  ======================================================
+
+Updates
+~~~~~~~
+
+Each update starts from a random 75% load, the sum of 192 random
+permutations, and is timed from the first stream word taken to the STATUS
+read that shows the allocator settled.
+
+* The all-raise update is 32 random permutations of pairs raised by one.
+* The all-lower update is 32 random permutations of pairs lowered by one.
+  Each is drawn among the loaded pairs not yet lowered while there is such
+  a permutation, so that nearly every pair is lowered once.
+* The mixed update moves circuits. Sixteen permutations of distinct loaded
+  pairs are lowered by one and sixteen permutations of other pairs raised
+  by one, in one shuffled stream, so that every input and output stays at
+  192 slots.
+
+After each update DIRECT_COUNT and SWAP_COUNT must add up to the raised
+slots, RELEASE_COUNT must equal the lowered slots, and ACTIVE_CYCLES must
+lie within the span that the bench saw.
+
+The model starts from the frame read back before the update and takes the
+same stream. It assigns directly where a slot is free at both ends and by
+an alternating-path swap otherwise. It releases by sweep rows in rotating
+order from where the last turn stopped, and the hits of a row are the
+fields whose pair is over at the row's lookup. While a pair is over, turns
+of 16 rows alternate with the scanner serving one word, and a lookup waits
+while a stream write is in flight, so a burst of stream words is taken
+before the sweep goes on. The estimate adds up the costs of the throughput
+budget and leaves out the final clean round.
+
+===========================  ===================================
+step                         cycles
+===========================  ===================================
+direct assignment            2
+change of pair               8
+swap of L edges              10 + L
+sweep row without a hit      5
+row release of k hits        11 + 2k
+stream word or count write   2 of the request memory port
+===========================  ===================================
+
+The figures of seed 1 are:
+
+===========================  ============  =======  =======  =======
+figure                       run           bench    model    limit
+===========================  ============  =======  =======  =======
+``update_cycles``            ``workload``  5,339    8,256    16,000
+``release_update_cycles``    ``lower``     6,434    6,789    16,000
+``mixed_update_cycles``      ``mixed``     7,128    9,222    16,000
+``direct_cycles_per_slot``   ``workload``  2.000             2.0
+``readout_latency_cycles``   ``workload``  3                 5
+``walk_cycles_per_hop``      ``swaps``     1.000             1.0
+``swap_cycles_beyond_hops``  ``swaps``     9
+===========================  ============  =======  =======  =======
+
+The model's estimates are above the measured figures, most for the raising
+updates, whose change of pair the budget puts at eight cycles.
+
+Sweep review
+~~~~~~~~~~~~
+
+The ``sweep`` run holds one test for each fault found in the review of the
+sweep, and each ends with the frame check.
+
+* Q1 (busy-row caches): with input 5 full and (5,3) four slots short,
+  (5,20) is lowered by four at five delays from 40 to 80 cycles after the
+  raise of (5,3), while the scanner serves (5,3), and once after settling,
+  and (5,3) must then reach its target with BLOCKED at 0 in a frame checked
+  after each case.
+* Q2 (open word): while word 10 is open to serve (5,0) and (5,15), (5,7) is
+  lowered by one at every offset from 48 to 76 cycles after the raising
+  words, a span that holds the word's whole stay, and every update must
+  settle within 3,000 cycles, a full rotation of the sweep and two scanner
+  rounds with margin, with count, slots and target equal for each pair of
+  word 10 at the end.
+* Q3 (row release completes): with inputs and outputs 0 and 1 full, (0,0)
+  and (1,1) are lowered by two, which the sweep releases in two rows of two
+  hits, and CONTROL enable drops, or in the other case a commit is
+  requested, at every cycle offset across the two releases, after which
+  RELEASE_COUNT must show whole rows 150 cycles later, and after resuming,
+  settling and a refill of both pairs to a full frame every pair must be at
+  target in a consistent frame.
+
+Hop rate
+~~~~~~~~
+
+The ``swaps`` run also raises a random 90% load, 230 slots on every input
+and output, by 25 random permutations to 255 slots (99.6%). About half of
+its 800 requests need a swap (418 in seed 1).
+
+A walk of L edges keeps the walker walking for L + 1 cycles, one for each
+edge followed (a hop) and one at the end vertex, whose followed field is
+empty. The cycles spent walking are the hop cycles alone. The end-vertex
+cycle is left out because it does not grow with the path. It is a fixed
+cost of each swap, like the row reads and the write-backs, and is counted
+with them. WALK_CYCLES counts every cycle of a swap and HOP_COUNT every
+hop, so WALK_CYCLES less HOP_COUNT is the fixed part of the swaps. The bench
+checks that this part is the same whole number of cycles for the swaps of
+every part of the run, which holds when every hop takes one cycle and the
+rest of a swap is fixed, and reports it per swap as
+``swap_cycles_beyond_hops``, the end-vertex cycle included. The raise of
+the stress case goes in two halves whose paths differ in mean length (11
+and 18 edges in seed 1), and ``walk_cycles_per_hop`` is the growth of
+WALK_CYCLES per swap with HOP_COUNT per swap from one half to the other.
+
+Observers
+~~~~~~~~~
+
+The sign-off's bench keeps to the ports, so that it also runs on a
+netlist. The project's own runs (``make bench``) also bind three observers
+into the design, for what no port shows.
+
+* The walker's observer checks that every walk of L edges is walking for
+  exactly L + 1 cycles from the cycle after its start, so that every hop
+  takes exactly one cycle, and gives ``walk_end_cycles_per_swap`` (1.000).
+  No port shows this, because WALK_CYCLES counts the whole swap.
+* The clock-gate observer is bound to every gate cell and checks that each
+  gate is closed from the third edge of a core reset on, so that no gated
+  register is clocked before its first load. No port shows a gate's
+  enable, and an extra load of the busy-map write registers after reset is
+  lost at the next busy-map write.
+* The blocked-mask observer checks that the scanner's blocked mask holds
+  while a word waits to close. The mask marks the pairs of the open word
+  that have been counted as blocked, so that each is counted once a round.
+  It is cleared when a word is loaded and read only while a word is
+  scanned, so no port shows what it holds in between.
+
+The blocked-mask observer is the only check of that mask's content while a
+word closes, so a mutant of it survives the sign-off's runs.

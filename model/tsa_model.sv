@@ -11,6 +11,16 @@ package tsa_model_pkg;
   localparam int OP_SUBTRACT = 2;
   localparam int OP_NOP = 3;
 
+  // costs of the throughput budget, in core cycles
+  localparam int DIRECT_CYCLES = 2;
+  localparam int PAIR_CHANGE_CYCLES = 8;
+  localparam int SWAP_CYCLES = 10;
+  localparam int SWEEP_ROW_CYCLES = 5;
+  localparam int RELEASE_ROW_CYCLES = 11;
+  localparam int RELEASE_HIT_CYCLES = 2;
+  localparam int PORT_WRITE_CYCLES = 2;
+  localparam int TURN_ROWS = 16;
+
   // Loop bounds are variables because Verilator unrolls loops with constant bounds, which made the
   // testbench take many minutes to compile.
   int port_count = PORTS;
@@ -18,6 +28,15 @@ package tsa_model_pkg;
   int slot_count = FRAME;
   int word_count = WORDS;
   int word_pair_count = WORD_PAIRS;
+
+  // walker activity seen by the bound observer
+  bit walker_bound = 0;
+  longint walks_observed = 0;
+  longint hops_observed = 0;
+  longint walk_cycles_observed = 0;
+
+  // core clock edges with rst_n held low, for the clock-gate observer
+  int core_reset_edges = 0;
 
   // A stream word can wait this many cycles inside the core before it is applied, so a register
   // access within that window may meet it in either order.
@@ -342,11 +361,19 @@ package tsa_model_pkg;
     int allocated[PORTS][PORTS];
     int word_pointer[WORDS];
     int slot_pointer;
+    int sweep_row;
+    int scan_word;
     longint direct;
     longint swaps;
     longint path_edges;
     longint releases;
     longint blocked;
+    longint pair_runs;
+    longint turns;
+    longint sweep_rows;
+    longint release_rows;
+    longint port_cycles;
+    longint cycles;
     int longest_path;
 
     function new();
@@ -372,6 +399,8 @@ package tsa_model_pkg;
       end
       for (int w = 0; w < word_count; w++) word_pointer[w] = 0;
       slot_pointer = 0;
+      sweep_row = 0;
+      scan_word = 0;
       clear_counters();
     endfunction
 
@@ -381,6 +410,12 @@ package tsa_model_pkg;
       path_edges = 0;
       releases = 0;
       blocked = 0;
+      pair_runs = 0;
+      turns = 0;
+      sweep_rows = 0;
+      release_rows = 0;
+      port_cycles = 0;
+      cycles = 0;
       longest_path = 0;
     endfunction
 
@@ -495,52 +530,134 @@ package tsa_model_pkg;
       return 1;
     endfunction
 
-    function void release_one(int i, int j);
-      int s;
-      for (int n = 0; n < slot_count; n++) begin
-        s = (slot_pointer + n) % FRAME;
-        if (in_field[s][i] == j) begin
-          remove(i, j, s);
-          releases++;
-          return;
-        end
-      end
-    endfunction
-
-    // scanner rounds until one serves nothing
-    function int settle(int most_rounds);
-      bit served;
+    function void apply_word(logic [31:0] word);
       int i;
       int j;
-      for (int round = 1; round <= most_rounds; round++) begin
-        served = 0;
-        for (int w = 0; w < word_count; w++) begin
-          int start;
-          i = w / 2;
-          start = word_pointer[w];
-          for (int n = 0; n < word_pair_count; n++) begin
-            j = (w % 2) * WORD_PAIRS + (start + n) % WORD_PAIRS;
-            if (allocated[i][j] < target[i][j]) begin
-              while (allocated[i][j] < target[i][j]) begin
-                if (!assign_one(i, j)) break;
-                served = 1;
-              end
-              if (allocated[i][j] < target[i][j]) blocked++;
-              word_pointer[w] = (j + 1) % WORD_PAIRS;
-            end else if (allocated[i][j] > target[i][j]) begin
-              while (allocated[i][j] > target[i][j]) release_one(i, j);
-              served = 1;
-              word_pointer[w] = (j + 1) % WORD_PAIRS;
-            end
-          end
-        end
-        if (!served) return round;
-      end
-      return most_rounds;
+      i = int'(word[28:24]);
+      j = int'(word[20:16]);
+      target[i][j] = apply_op(target[i][j], int'(word[31:30]), int'(word[7:0]));
     endfunction
 
-    function longint estimated_cycles();
-      return 2 * direct + 10 * swaps + path_edges;
+    function bit any_over();
+      for (int i = 0; i < port_count; i++) begin
+        for (int j = 0; j < port_count; j++) if (allocated[i][j] > target[i][j]) return 1;
+      end
+      return 0;
+    endfunction
+
+    // A row holds each pair once, so releasing a hit never changes another lookup of the same row.
+    function int sweep_step(output int hits);
+      int s;
+      int j;
+      s = sweep_row;
+      hits = 0;
+      for (int i = 0; i < port_count; i++) begin
+        j = in_field[s][i];
+        if (j >= 0 && allocated[i][j] > target[i][j]) begin
+          remove(i, j, s);
+          releases++;
+          hits++;
+        end
+      end
+      sweep_row = (s + 1) % FRAME;
+      sweep_rows++;
+      if (hits == 0) return SWEEP_ROW_CYCLES;
+      release_rows++;
+      return RELEASE_ROW_CYCLES + RELEASE_HIT_CYCLES * hits;
+    endfunction
+
+    // next short pair with a free slot at both ends, in scanner order from the current word
+    function int next_short(int words_searched);
+      int w;
+      int i;
+      int j;
+      for (int n = 0; n < words_searched; n++) begin
+        w = (scan_word + n) % WORDS;
+        i = w / 2;
+        for (int m = 0; m < word_pair_count; m++) begin
+          j = (w % 2) * WORD_PAIRS + (word_pointer[w] + m) % WORD_PAIRS;
+          if (allocated[i][j] < target[i][j] && free_slots(busy_in[i]) > 0 && free_slots(busy_out[j]) > 0) begin
+            scan_word = w;
+            return i * PORTS + j;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    function int serve_pair(int i, int j);
+      longint direct_before;
+      longint swaps_before;
+      longint edges_before;
+      direct_before = direct;
+      swaps_before = swaps;
+      edges_before = path_edges;
+      while (allocated[i][j] < target[i][j]) begin
+        if (!assign_one(i, j)) begin
+          blocked++;
+          break;
+        end
+      end
+      word_pointer[2 * i + j / WORD_PAIRS] = (j + 1) % WORD_PAIRS;
+      pair_runs++;
+      return int'(PAIR_CHANGE_CYCLES + DIRECT_CYCLES * (direct - direct_before) + SWAP_CYCLES * (swaps - swaps_before) + (path_edges - edges_before));
+    endfunction
+
+    // Stream words take the request memory port, as do the count writes of the sweep. A row's lookup
+    // waits while a stream write has not reached the over mask, so a burst of words is taken before
+    // the sweep goes on. While any pair is over, turns of the sweep alternate with the scanner serving
+    // the next word of its round. The final clean round is left out.
+    function void run_update(ref logic [31:0] words[$]);
+      longint now;
+      longint port_free;
+      int taken;
+      int hits;
+      int pair;
+      int word;
+      now = 0;
+      port_free = 0;
+      taken = 0;
+      forever begin
+        while (taken < words.size() && port_free <= now) begin
+          apply_word(words[taken]);
+          port_free += PORT_WRITE_CYCLES;
+          port_cycles += PORT_WRITE_CYCLES;
+          taken++;
+        end
+        if (any_over() && taken < words.size()) begin
+          if (port_free < now) port_free = now;
+          while (taken < words.size()) begin
+            apply_word(words[taken]);
+            port_free += PORT_WRITE_CYCLES;
+            port_cycles += PORT_WRITE_CYCLES;
+            taken++;
+          end
+          now = port_free;
+        end else if (any_over()) begin
+          turns++;
+          for (int row = 0; row < TURN_ROWS && any_over(); row++) begin
+            now += sweep_step(hits);
+            if (hits > 0) begin
+              if (port_free < now) port_free = now;
+              port_free += PORT_WRITE_CYCLES * hits;
+              port_cycles += PORT_WRITE_CYCLES * hits;
+            end
+          end
+          word = scan_word;
+          pair = next_short(1);
+          while (pair >= 0) begin
+            now += serve_pair(pair / PORTS, pair % PORTS);
+            pair = next_short(1);
+          end
+          scan_word = (word + 1) % WORDS;
+        end else begin
+          pair = next_short(WORDS);
+          if (pair >= 0) now += serve_pair(pair / PORTS, pair % PORTS);
+          else if (taken < words.size()) now = port_free;
+          else break;
+        end
+      end
+      cycles += (now > port_free) ? now : port_free;
     endfunction
 
     function void report(string label);
@@ -549,7 +666,14 @@ package tsa_model_pkg;
       if (swaps > 0) $display("MODEL %s_mean_path_edges %0.2f", label, real'(path_edges) / real'(swaps));
       else $display("MODEL %s_mean_path_edges 0.00", label);
       $display("MODEL %s_longest_path_edges %0d", label, longest_path);
-      $display("MODEL %s_estimated_cycles %0d", label, estimated_cycles());
+      $display("MODEL %s_pair_runs %0d", label, pair_runs);
+      $display("MODEL %s_releases %0d", label, releases);
+      $display("MODEL %s_sweep_turns %0d", label, turns);
+      $display("MODEL %s_sweep_rows %0d", label, sweep_rows);
+      $display("MODEL %s_release_rows %0d", label, release_rows);
+      if (release_rows > 0) $display("MODEL %s_hits_per_release_row %0.2f", label, real'(releases) / real'(release_rows));
+      $display("MODEL %s_request_port_cycles %0d", label, port_cycles);
+      $display("MODEL %s_estimated_cycles %0d", label, cycles);
     endfunction
 
     // path of a request whose input and output have one free slot each

@@ -16,11 +16,14 @@ $(TB_OUT)/fakeram_256x64.v: $(TB_FLOW_HOME)/platforms/asap7/verilog/fakeram_256x
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
 	grep -q '<= wd_in;' $@
 
-$(TB_PROGRAM): $(TB_RTL) $(TB_FILES) $(TB_MACROS) design.json
+# the own runs bind the bench's observers into the design, which the sign-off's bench leaves out
+TB_DEFINES ?= +define+BENCH_OBSERVERS
+
+$(TB_PROGRAM): $(TB_RTL) $(TB_FILES) $(TB_MACROS) design.json tb/tb.mk
 	mkdir -p $(TB_OUT)
 	verilator --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TIMESCALEMOD \
-	  --x-initial unique --x-assign unique \
+	  --x-initial unique --x-assign unique $(TB_DEFINES) \
 	  --top-module tsa_tb --Mdir $(TB_OUT)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(TB_MACROS) $(TB_RTL) $(TB_FILES) > $(TB_OUT)/build.log 2>&1 || (tail -20 $(TB_OUT)/build.log; exit 1)
 

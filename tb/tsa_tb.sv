@@ -8,6 +8,9 @@ module tsa_tb;
   localparam real CSR_DRIVE_NS = 1.0;
   localparam int LATENCY_LIMIT = 5;
   localparam int COUNTER_SLACK = 8;
+  localparam int SWEEP_SETTLE_LIMIT = 3000;
+  localparam int PAUSE_LEAD = 10;
+  localparam int STOP_CYCLES = 150;
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h400;
   localparam logic [11:0] ADDRESS_STATUS = 12'h401;
@@ -138,6 +141,7 @@ module tsa_tb;
   logic [191:0] last_cfg = '0;
   frame_view pass_frames[4];
   int pass_number[4];
+  frame_view checked_frame;
 
   // loop counts of the tests
   int reset_kinds = 3;
@@ -151,6 +155,20 @@ module tsa_tb;
   int port_reset_offsets = 7;
   int core_reset_steps = 24;
   int swap_cases = 4;
+  int cache_delays[$] = '{40, 48, 56, 64, 80, -1};
+  int open_word_first = 48;
+  int open_word_last = 76;
+  int pause_first = 32;
+  int pause_cases = 60;
+  string pause_name[2] = '{"enable drop", "commit"};
+
+  // swap counters of the parts of a run
+  longint phase_swaps[$];
+  longint phase_hops[$];
+  longint phase_walk_cycles[$];
+  string phase_names[$];
+  longint phase_walks_from = 0;
+  longint phase_hops_from = 0;
 
   // traffic
   bit traffic_on = 0;
@@ -203,6 +221,7 @@ module tsa_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     stream_taken = 1'b0;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
 
     // stream
     if (!rst_n && dmd_ready) fail("dmd_ready is high while rst_n is asserted");
@@ -291,54 +310,43 @@ module tsa_tb;
     if (!csr_rst_n && csr_ack === 1'b1) fail("csr_ack is high while csr_rst_n is asserted");
   end
 
-  // stream sender
-  initial begin
-    forever begin
-      @(posedge clk);
-      #(drive_ns);
-      if (stream_taken) void'(stream_queue.pop_front());
-      if (dmd_valid && !stream_taken) continue;
-      if (stream_queue.size() > 0 && rng.below(100) >= stream_gap_percent) begin
-        dmd_valid = 1'b1;
-        dmd_data = stream_queue[0];
-      end else begin
-        dmd_valid = 1'b0;
-        dmd_data = 32'(rng.next());
-      end
-    end
+  // Stimulus is driven at the falling edge by one static process, which costs Verilator less than a
+  // timed loop for each input.
+  always @(negedge clk) begin
+    if (traffic_on && stream_queue.size() < 6) traffic_word();
+    drive_stream();
+    drive_strobe();
   end
 
-  // strobe sender
-  initial begin
-    forever begin
-      @(posedge clk);
-      #(drive_ns);
-      if (xbar_strobe) begin
-        xbar_strobe = 1'b0;
-        strobe_gap = 1;
-        continue;
-      end
-      strobe_gap++;
-      if (strobe_run && strobe_gap >= 4) begin
-        while (skip_slot[strobe_next] && strobe_next != 0) strobe_next = (strobe_next + 1) % FRAME;
-        if (strobe_next == 0) strobe_pass++;
-        xbar_slot = 8'(strobe_next);
-        xbar_strobe = 1'b1;
-        strobe_next = (strobe_next + 1) % FRAME;
-      end else begin
-        xbar_slot = 8'(rng.next());
-      end
+  function automatic void drive_stream();
+    if (stream_taken) void'(stream_queue.pop_front());
+    if (dmd_valid && !stream_taken) return;
+    if (stream_queue.size() > 0 && rng.below(100) >= stream_gap_percent) begin
+      dmd_valid = 1'b1;
+      dmd_data = stream_queue[0];
+    end else begin
+      dmd_valid = 1'b0;
+      dmd_data = 32'(rng.next());
     end
-  end
+  endfunction
 
-  // background stream traffic
-  initial begin
-    forever begin
-      @(posedge clk);
-      #(drive_ns);
-      if (traffic_on && stream_queue.size() < 6) traffic_word();
+  function automatic void drive_strobe();
+    if (xbar_strobe) begin
+      xbar_strobe = 1'b0;
+      strobe_gap = 1;
+      return;
     end
-  end
+    strobe_gap++;
+    if (strobe_run && strobe_gap >= 4) begin
+      while (skip_slot[strobe_next] && strobe_next != 0) strobe_next = (strobe_next + 1) % FRAME;
+      if (strobe_next == 0) strobe_pass++;
+      xbar_slot = 8'(strobe_next);
+      xbar_strobe = 1'b1;
+      strobe_next = (strobe_next + 1) % FRAME;
+    end else begin
+      xbar_slot = 8'(rng.next());
+    end
+  endfunction
 
   function automatic void traffic_word();
     int i;
@@ -445,7 +453,9 @@ module tsa_tb;
     csr_requests.push_back(request);
     csr_issued++;
     serial = csr_issued;
-    wait (csr_completed >= serial);
+    // A wait on the comparison would give every call site a trigger of its own, and Verilator
+    // evaluates all of them at every time step. The change of the counter is one trigger.
+    while (csr_completed < serial) @(csr_completed);
     read_data = request.read_data;
     outcome = request.outcome;
   endtask
@@ -647,7 +657,12 @@ module tsa_tb;
     if (status[STATUS_SETTLED] || status[STATUS_COMMIT_WAITING] || status[STATUS_COMMIT_COPYING]) fail($sformatf("STATUS 0x%0h after init", status));
   endtask
 
+  // A reset that falls on a rising clock edge races the bench's own sampling at that edge, so it is
+  // moved 5 ps later.
   task automatic assert_core_reset();
+    real phase;
+    phase = $realtime - period_ns * $floor($realtime / period_ns);
+    if (phase > period_ns / 2.0 - 0.002 && phase < period_ns / 2.0 + 0.002) #(0.005);
     rst_n = 1'b0;
     core_resets++;
     foreach (strobes_pending[k]) strobes_pending[k].optional = 1;
@@ -698,18 +713,28 @@ module tsa_tb;
     end
   endtask
 
-  task automatic commit_and_wait();
-    logic [31:0] status;
-    longint start;
-    write_register(ADDRESS_CONTROL, {29'd0, 1'b0, 1'b1, control_enable});
-    start = cycle;
-    forever begin
-      read_status(status);
-      if (!status[STATUS_COMMIT_WAITING] && !status[STATUS_COMMIT_COPYING]) break;
-      if (cycle - start > 8 * FRAME * 4) begin
-        fail($sformatf("commit not finished after %0d cycles (STATUS 0x%0h)", cycle - start, status));
-        break;
-      end
+  // The pass begun by the commit's slot 0 strobe already shows the committed frame, so it is read
+  // instead of waiting for the next pass. A pass that cannot be told apart falls back to the next.
+  task automatic commit_and_read(frame_view frame);
+    int anchor;
+    int commit_pass;
+    int index;
+    request_commit(anchor);
+    find_commit_pass(anchor, commit_pass);
+    if (commit_pass < 0) begin
+      read_live_frame(frame);
+      return;
+    end
+    while (strobe_pass <= commit_pass) core_cycles(1);
+    core_cycles(LATENCY_LIMIT + 2);
+    index = commit_pass % 4;
+    if (pass_number[index] != commit_pass) begin
+      fail($sformatf("no rows recorded for pass %0d", commit_pass));
+      return;
+    end
+    frame.copy_from(pass_frames[index]);
+    for (int s = 0; s < slot_count; s++) begin
+      if (!skip_slot[s] && !frame.present[s]) fail($sformatf("slot %0d missing from pass %0d", s, commit_pass));
     end
   endtask
 
@@ -734,10 +759,10 @@ module tsa_tb;
     short_pairs = 0;
     live = new();
     settle(400000);
-    commit_and_wait();
-    read_live_frame(live);
+    commit_and_read(live);
     faults = live.tally(label);
     if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
+    checked_frame.copy_from(live);
 
     // pair registers
     for (int p = 0; p < pair_count; p++) begin
@@ -775,8 +800,7 @@ module tsa_tb;
   task automatic check_frame_counts(input string label, input frame_view live);
     int faults;
     settle(400000);
-    commit_and_wait();
-    read_live_frame(live);
+    commit_and_read(live);
     faults = live.tally(label);
     if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
     for (int p = 0; p < pair_count; p++) begin
@@ -843,26 +867,10 @@ module tsa_tb;
     note($sformatf("direct burst of %0d slots: %0d active cycles", PORTS * per_pair, active));
   endtask
 
-  task automatic test_workload();
-    int load[PORTS][PORTS];
-    int update[PORTS][PORTS];
-    int order[PORTS];
-    longint active_small;
-    longint active_large;
+  // random 75% load, 192 slots on every input and output, counted from its first word
+  task automatic build_load(ref int load[PORTS][PORTS]);
     longint settled_cycle;
-    longint counters[6];
     int short_pairs;
-    real direct_rate;
-
-    strobe_run = 1;
-
-    // direct rate from an empty frame
-    measure_direct(4, active_small);
-    measure_direct(12, active_large);
-    direct_rate = real'(active_large - active_small) / real'(PORTS * 8);
-
-    // 75% load, counted from its first word
-    restart_core();
     set_enable(1);
     wait_settled(100000, settled_cycle);
     clear_counters();
@@ -874,46 +882,189 @@ module tsa_tb;
     wait_settled(200000, settled_cycle);
     check_counters("load", PORTS * 192, 0, first_take_cycle - 1, first_take_cycle, settled_cycle);
     check_frame("load", 0, short_pairs);
+    estimator.load_frame(checked_frame);
+  endtask
 
-    // update of 1,024 requests
+  // One update in one stream, timed from its first word taken to the settled status. The model
+  // starts from the frame read back before the update.
+  task automatic measure_update(input string label, input string figure, input int assigned, input int released, input bit all_pairs, ref logic [31:0] words[$]);
+    longint settled_cycle;
+    longint hops;
+    longint walk_cycles;
+    int short_pairs;
     clear_counters();
-    clear_matrix(update);
-    repeat (32) begin
-      rng.permutation(order);
-      for (int i = 0; i < port_count; i++) begin
-        update[i][order[i]]++;
-        send_op(OP_ADD, i, order[i], 1);
-      end
-    end
+    foreach (words[n]) send_word(words[n]);
     first_take_cycle = -1;
     wait_stream_idle();
     wait_settled(200000, settled_cycle);
-    $display("FIGURE update_cycles %0d", settled_cycle - first_take_cycle);
-    read_counter(ADDRESS_DIRECT_COUNT, counters[0]);
-    read_counter(ADDRESS_SWAP_COUNT, counters[1]);
-    read_counter(ADDRESS_HOP_COUNT, counters[2]);
-    read_counter(ADDRESS_WALK_CYCLES, counters[3]);
-    read_counter(ADDRESS_RELEASE_COUNT, counters[4]);
-    read_counter(ADDRESS_ACTIVE_CYCLES, counters[5]);
-    note($sformatf("update counters: direct %0d, swaps %0d, hops %0d, walk cycles %0d, releases %0d, active cycles %0d",
-                   counters[0], counters[1], counters[2], counters[3], counters[4], counters[5]));
-    if (counters[0] + counters[1] != 1024) fail($sformatf("update of 1024 slots counted %0d direct and %0d swaps", counters[0], counters[1]));
-    if (counters[4] != 0) fail($sformatf("update released %0d slots", counters[4]));
-    check_counters("update", 1024, 0, first_take_cycle - 1, first_take_cycle, settled_cycle);
-    check_frame("update", 1, short_pairs);
-
-    // estimate of the same workload
-    estimator.clear();
-    for (int i = 0; i < port_count; i++) for (int j = 0; j < port_count; j++) estimator.target[i][j] = load[i][j];
-    void'(estimator.settle(100));
-    estimator.report("load");
+    $display("FIGURE %s %0d", figure, settled_cycle - first_take_cycle);
+    read_counter(ADDRESS_HOP_COUNT, hops);
+    read_counter(ADDRESS_WALK_CYCLES, walk_cycles);
+    note($sformatf("%s: %0d words settled in %0d cycles, %0d hops, %0d walk cycles", label, words.size(), settled_cycle - first_take_cycle, hops, walk_cycles));
+    check_counters(label, assigned, released, first_take_cycle - 1, first_take_cycle, settled_cycle);
+    check_frame(label, all_pairs, short_pairs);
     estimator.clear_counters();
-    for (int i = 0; i < port_count; i++) for (int j = 0; j < port_count; j++) estimator.target[i][j] += update[i][j];
-    void'(estimator.settle(100));
-    estimator.report("update");
+    estimator.run_update(words);
+    estimator.report(label);
+  endtask
+
+  // Augmenting path from one input, searched breadth first, and flipped into the matching.
+  function automatic bit augment(int start, ref bit allowed[PORTS][PORTS], ref int column_order[PORTS], ref int match_in[PORTS], ref int match_out[PORTS]);
+    int queue[$];
+    int reached_from[PORTS];
+    bit seen[PORTS];
+    int i;
+    int j;
+    int previous;
+    for (int k = 0; k < port_count; k++) begin
+      reached_from[k] = -1;
+      seen[k] = 0;
+    end
+    queue.push_back(start);
+    while (queue.size() > 0) begin
+      i = queue.pop_front();
+      for (int n = 0; n < port_count; n++) begin
+        j = column_order[n];
+        if (!allowed[i][j] || seen[j]) continue;
+        seen[j] = 1;
+        reached_from[j] = i;
+        if (match_out[j] < 0) begin
+          while (j >= 0) begin
+            i = reached_from[j];
+            previous = match_in[i];
+            match_in[i] = j;
+            match_out[j] = i;
+            j = previous;
+          end
+          return 1;
+        end
+        queue.push_back(match_out[j]);
+      end
+    end
+    return 0;
+  endfunction
+
+  // random permutation inside the allowed pairs, 0 when there is none
+  function automatic bit random_matching(ref bit allowed[PORTS][PORTS], ref int order[PORTS]);
+    int input_order[PORTS];
+    int column_order[PORTS];
+    int match_in[PORTS];
+    int match_out[PORTS];
+    rng.permutation(input_order);
+    rng.permutation(column_order);
+    for (int k = 0; k < port_count; k++) begin
+      match_in[k] = -1;
+      match_out[k] = -1;
+    end
+    for (int n = 0; n < port_count; n++) begin
+      if (!augment(input_order[n], allowed, column_order, match_in, match_out)) return 0;
+    end
+    for (int i = 0; i < port_count; i++) order[i] = match_in[i];
+    return 1;
+  endfunction
+
+  function automatic void shuffle_words(ref logic [31:0] words[$]);
+    int k;
+    logic [31:0] word;
+    for (int n = words.size() - 1; n > 0; n--) begin
+      k = rng.below(n + 1);
+      word = words[n];
+      words[n] = words[k];
+      words[k] = word;
+    end
+  endfunction
+
+  task automatic test_workload();
+    int load[PORTS][PORTS];
+    int order[PORTS];
+    logic [31:0] words[$];
+    longint active_small;
+    longint active_large;
+    real direct_rate;
+
+    strobe_run = 1;
+
+    // direct rate from an empty frame
+    measure_direct(4, active_small);
+    measure_direct(12, active_large);
+    direct_rate = real'(active_large - active_small) / real'(PORTS * 8);
+
+    // all-raise update of 1,024 requests
+    restart_core();
+    build_load(load);
+    repeat (32) begin
+      rng.permutation(order);
+      for (int i = 0; i < port_count; i++) words.push_back(demand_word(OP_ADD, i, order[i], 1));
+    end
+    measure_update("update", "update_cycles", 1024, 0, 1, words);
 
     $display("FIGURE direct_cycles_per_slot %0.3f", direct_rate);
     $display("FIGURE readout_latency_cycles %0d", latency_max);
+  endtask
+
+  // All-lower update, 32 permutations of pairs that still have a slot to give. Each is drawn among
+  // the pairs not lowered yet while there is such a permutation, so that nearly every loaded pair is
+  // lowered once.
+  task automatic test_lower();
+    int load[PORTS][PORTS];
+    bit lowered[PORTS][PORTS];
+    bit allowed[PORTS][PORTS];
+    int order[PORTS];
+    logic [31:0] words[$];
+    strobe_run = 1;
+    build_load(load);
+    for (int p = 0; p < pair_count; p++) lowered[p / PORTS][p % PORTS] = 0;
+    repeat (32) begin
+      for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = load[p / PORTS][p % PORTS] > 0 && !lowered[p / PORTS][p % PORTS];
+      if (!random_matching(allowed, order)) begin
+        for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = load[p / PORTS][p % PORTS] > 0;
+        if (!random_matching(allowed, order)) begin
+          fail("no permutation left among the loaded pairs");
+          return;
+        end
+      end
+      for (int i = 0; i < port_count; i++) begin
+        load[i][order[i]]--;
+        lowered[i][order[i]] = 1;
+        words.push_back(demand_word(OP_SUBTRACT, i, order[i], 1));
+      end
+    end
+    note($sformatf("lower: %0d distinct pairs lowered", lowered.sum() with (item.sum() with (int'(item)))));
+    measure_update("lower", "release_update_cycles", 0, 1024, 0, words);
+  endtask
+
+  // Moved circuits. 16 permutations of distinct loaded pairs lose a slot and 16 permutations of other
+  // pairs gain one, so every input and output stays at 192 slots.
+  task automatic test_mixed();
+    int load[PORTS][PORTS];
+    bit lowered[PORTS][PORTS];
+    bit allowed[PORTS][PORTS];
+    int order[PORTS];
+    logic [31:0] words[$];
+    strobe_run = 1;
+    build_load(load);
+    for (int p = 0; p < pair_count; p++) lowered[p / PORTS][p % PORTS] = 0;
+    repeat (16) begin
+      for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = load[p / PORTS][p % PORTS] > 0 && !lowered[p / PORTS][p % PORTS];
+      if (!random_matching(allowed, order)) begin
+        fail("no permutation of distinct loaded pairs left to lower");
+        return;
+      end
+      for (int i = 0; i < port_count; i++) begin
+        lowered[i][order[i]] = 1;
+        words.push_back(demand_word(OP_SUBTRACT, i, order[i], 1));
+      end
+    end
+    for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = !lowered[p / PORTS][p % PORTS];
+    repeat (16) begin
+      if (!random_matching(allowed, order)) begin
+        fail("no permutation of unlowered pairs left to raise");
+        return;
+      end
+      for (int i = 0; i < port_count; i++) words.push_back(demand_word(OP_ADD, i, order[i], 1));
+    end
+    shuffle_words(words);
+    measure_update("mixed", "mixed_update_cycles", 512, 512, 0, words);
   endtask
 
   // resets
@@ -1028,14 +1179,18 @@ module tsa_tb;
     clear_matrix(load);
     add_permutations(100, 0, 0, load);
     for (int j = 0; j < port_count; j++) load[0][j] += 10;
-    for (int i = 1; i < port_count; i++) load[i][3] += 9;
+    for (int i = 1; i < port_count; i++) begin
+      load[i][3] += 9;
+      load[i][24] += 9;
+    end
     load[7][12] += 150;
     send_matrix(OP_SET, load);
     check_frame("oversubscribed", 0, short_pairs);
     if (short_pairs == 0) fail("oversubscribed load left no pair short");
 
-    // relieve input 0 and output 3
+    // relieve input 0 and outputs 3 and 24
     for (int j = 0; j < port_count; j++) send_op(OP_SUBTRACT, 0, j, 10);
+    for (int i = 1; i < port_count; i++) send_op(OP_SUBTRACT, i, 24, 9);
     for (int i = 1; i < port_count; i++) write_pair(i, 3, targets.current(i, 3) > 9 ? targets.current(i, 3) - 9 : 0);
     check_frame("relieved", 0, short_pairs);
   endtask
@@ -1732,6 +1887,217 @@ module tsa_tb;
     review_core_reset_in_read();
   endtask
 
+  // Q1. Input 5 is full with (5,3) four slots short, and (5,20) gives up four slots while the scanner
+  // serves (5,3) (delays in cycles from the raise) or after it has settled (delay -1). (5,20) then
+  // gives up four more, so that each case starts from 252 slots at input 5.
+  task automatic review_cached_release();
+    int load[PORTS][PORTS];
+    int target;
+    int allocated;
+    int raised;
+    int short_pairs;
+    longint blocked;
+    longint settled_cycle;
+    frame_view live;
+    live = new();
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(48, 1, 5, load);
+    for (int j = 0; j < port_count; j++) load[5][j] = 4;
+    load[5][3] = 0;
+    load[5][20] = FRAME - 4 - 30 * 4;
+    send_matrix(OP_SET, load);
+    settle(100000);
+    raised = 0;
+    foreach (cache_delays[n]) begin
+      raised += 8;
+      send_op(OP_ADD, 5, 3, 8);
+      wait_stream_idle();
+      if (cache_delays[n] < 0) begin
+        settle(20000);
+        read_pair(5, 3, target, allocated);
+        read_counter(ADDRESS_BLOCKED, blocked);
+        if (allocated != raised - 4 || blocked != 1) fail($sformatf("Q1: (5,3) has %0d of %0d and BLOCKED reads %0d at a full input 5", allocated, raised, blocked));
+      end else begin
+        core_cycles(cache_delays[n]);
+      end
+      send_op(OP_SUBTRACT, 5, 20, 4);
+      wait_stream_idle();
+      wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+      read_pair(5, 3, target, allocated);
+      if (allocated != raised) fail($sformatf("Q1 delay %0d: (5,3) has %0d of %0d after (5,20) gave up four slots", cache_delays[n], allocated, raised));
+      read_counter(ADDRESS_BLOCKED, blocked);
+      if (blocked != 0) fail($sformatf("Q1 delay %0d: BLOCKED reads %0d", cache_delays[n], blocked));
+      check_frame_counts($sformatf("Q1 delay %0d", cache_delays[n]), live);
+      if (live.input_load[5] != FRAME) fail($sformatf("Q1 delay %0d: input 5 has %0d slots, not a full frame", cache_delays[n], live.input_load[5]));
+      send_op(OP_SUBTRACT, 5, 20, 4);
+      settle(20000);
+    end
+    check_frame("Q1 busy caches", 0, short_pairs);
+  endtask
+
+  // Q2. The scanner serves (5,0) and (5,15) of word 10 while (5,7) of the same word is lowered, at
+  // every offset in cycles from the raising words over a span that holds the word's whole stay.
+  task automatic review_open_word_release();
+    int load[PORTS][PORTS];
+    int target;
+    int allocated;
+    int short_pairs;
+    longint settled_cycle;
+    longint start;
+    longint longest;
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(40, 1, 5, load);
+    for (int j = 0; j < port_count; j++) load[5][j] = 1;
+    load[5][7] = open_word_last + 16;
+    send_matrix(OP_SET, load);
+    settle(100000);
+    longest = 0;
+    for (int offset = open_word_first; offset <= open_word_last; offset++) begin
+      send_op(OP_ADD, 5, 0, 1);
+      send_op(OP_ADD, 5, 15, 1);
+      wait_stream_idle();
+      core_cycles(offset);
+      start = cycle;
+      send_op(OP_SUBTRACT, 5, 7, 1);
+      wait_stream_idle();
+      wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+      if (settled_cycle - start > longest) longest = settled_cycle - start;
+    end
+    check_frame("Q2 open word", 0, short_pairs);
+    void'(checked_frame.tally("Q2 open word"));
+    for (int j = 0; j < word_pair_count; j++) begin
+      read_pair(5, j, target, allocated);
+      if (allocated != target || checked_frame.count[5][j] != target)
+        fail($sformatf("Q2: pair (5,%0d) has target %0d, count %0d and %0d slots", j, target, allocated, checked_frame.count[5][j]));
+    end
+    note($sformatf("Q2: offsets %0d to %0d, the slowest update settled in %0d cycles", open_word_first, open_word_last, longest));
+  endtask
+
+  // The stream words that start a sweep go out a number of core cycles after a register port edge,
+  // and the CONTROL write that stops it starts PAUSE_LEAD register cycles after the same edge.
+  // RELEASE_COUNT, read once the allocator must have stopped, tells how many row releases came first.
+  task automatic pause_case(input bit by_commit, input int offset, input bit copy, input longint released_before, output int rows_done);
+    longint released;
+    longint settled_cycle;
+    logic [31:0] status;
+    align_csr();
+    fork
+      begin
+        core_cycles(offset);
+        send_op(OP_SUBTRACT, 0, 0, 2);
+        send_op(OP_SUBTRACT, 1, 1, 2);
+      end
+      begin
+        repeat (PAUSE_LEAD) @(posedge csr_clk);
+        #(CSR_DRIVE_NS);
+        csr_aligned_at = $realtime;
+        if (by_commit) write_register(ADDRESS_CONTROL, 32'h3);
+        else write_register(ADDRESS_CONTROL, 32'h0);
+      end
+    join
+    wait_stream_idle();
+    core_cycles(STOP_CYCLES);
+    read_counter(ADDRESS_RELEASE_COUNT, released);
+    rows_done = int'(released - released_before) / 2;
+    if (released - released_before != 2 * rows_done || rows_done > 2)
+      fail($sformatf("Q3 offset %0d: %0d slots released before the %s took effect, not whole rows of two", offset, released - released_before, pause_name[by_commit]));
+    if (by_commit) begin
+      read_status(status);
+      if (!status[STATUS_COMMIT_WAITING]) fail($sformatf("Q3 offset %0d: STATUS 0x%0h does not show the commit waiting", offset, status));
+      if (copy) begin
+        for (int s = 1; s < slot_count; s++) skip_slot[s] = 1;
+        strobe_run = 1;
+        forever begin
+          read_status(status);
+          if (!status[STATUS_COMMIT_WAITING] && !status[STATUS_COMMIT_COPYING]) break;
+        end
+        strobe_run = 0;
+        for (int s = 1; s < slot_count; s++) skip_slot[s] = 0;
+      end else begin
+        write_register(ADDRESS_CONTROL, 32'h5);
+      end
+    end else begin
+      write_register(ADDRESS_CONTROL, 32'h1);
+    end
+    wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+  endtask
+
+  // Offsets step by eight from one that lands after the sweep until one lands inside it, then back by
+  // eight and on by one until three in a row land before it, so every offset across the two row
+  // releases is met.
+  task automatic pause_sweeps(bit by_commit);
+    longint released_before;
+    int rows_done;
+    int offset;
+    int step;
+    int cases;
+    int early_run;
+    int between_rows;
+    int target;
+    int allocated;
+    read_counter(ADDRESS_RELEASE_COUNT, released_before);
+    offset = pause_first;
+    step = 8;
+    cases = 0;
+    early_run = 0;
+    between_rows = 0;
+    while (cases < pause_cases && early_run < 3) begin
+      pause_case(by_commit, offset, (cases % 4) == 3, released_before, rows_done);
+      released_before += 4;
+      cases++;
+      if (cases == 1 && rows_done != 2) fail($sformatf("Q3: the first offset already stops the sweep (%0d rows done)", rows_done));
+      if (rows_done < 2 && step == 8) begin
+        step = 1;
+        offset -= 8;
+        continue;
+      end
+      if (step == 1 && rows_done == 1) between_rows++;
+      early_run = (step == 1 && rows_done == 0) ? early_run + 1 : 0;
+      offset += step;
+    end
+    if (early_run < 3) fail($sformatf("Q3: no %s landed before the sweep within %0d cases", pause_name[by_commit], cases));
+    if (between_rows == 0) fail($sformatf("Q3: no %s landed between the two row releases", pause_name[by_commit]));
+    read_pair(0, 0, target, allocated);
+    if (allocated != target) fail($sformatf("Q3: (0,0) has %0d of %0d", allocated, target));
+    read_pair(1, 1, target, allocated);
+    if (allocated != target) fail($sformatf("Q3: (1,1) has %0d of %0d", allocated, target));
+    note($sformatf("Q3: %0d %s cases, %0d of them between the two row releases", cases, pause_name[by_commit], between_rows));
+  endtask
+
+  // Q3. Inputs 0 and 1 and outputs 0 and 1 are full, so every row holds either (0,0) and (1,1) or
+  // (0,1) and (1,0). A sweep that lowers (0,0) and (1,1) by two therefore makes two row releases of
+  // two hits each. Refilling both to a full frame shows that every busy bit still follows the frame.
+  task automatic review_sweep_pause();
+    int short_pairs;
+    restart_core();
+    set_enable(1);
+    for (int k = 0; k < 4; k++) send_op(OP_SET, k / 2, k % 2, FRAME / 2);
+    settle(100000);
+    strobe_run = 0;
+    pause_sweeps(0);
+    pause_sweeps(1);
+    strobe_run = 1;
+    send_op(OP_SET, 0, 0, FRAME / 2);
+    send_op(OP_SET, 1, 1, FRAME / 2);
+    check_frame("Q3 refilled", 0, short_pairs);
+    void'(checked_frame.tally("Q3 refilled"));
+    for (int k = 0; k < 2; k++) begin
+      if (checked_frame.input_load[k] != FRAME || checked_frame.output_load[k] != FRAME)
+        fail($sformatf("Q3: input %0d and output %0d hold %0d and %0d slots after the refill", k, k, checked_frame.input_load[k], checked_frame.output_load[k]));
+    end
+  endtask
+
+  task automatic test_sweep();
+    strobe_run = 1;
+    review_cached_release();
+    review_open_word_release();
+    review_sweep_pause();
+  endtask
+
   // pair of a near port and a far port, mirrored so that the near port is an output
   task automatic set_near_pair(bit mirrored, int near, int far, int value);
     if (mirrored) send_op(OP_SET, far, near, value);
@@ -1808,6 +2174,99 @@ module tsa_tb;
       end
       if (!reached) note($sformatf("slot %0d stayed free at the hole port, so its search did not wrap to it", holes[n]));
     end
+
+    record_swap_phase("wrapped swaps");
+    stress_swaps();
+    report_walks();
+  endtask
+
+  // swap counters since the last clear, with the walker's own count where it is observed
+  task automatic record_swap_phase(string label);
+    longint swaps;
+    longint hops;
+    longint walk_cycles;
+    read_counter(ADDRESS_SWAP_COUNT, swaps);
+    read_counter(ADDRESS_HOP_COUNT, hops);
+    read_counter(ADDRESS_WALK_CYCLES, walk_cycles);
+    note($sformatf("%s: %0d swaps, %0d hops, %0d walk cycles", label, swaps, hops, walk_cycles));
+    if (walker_bound && (walks_observed - phase_walks_from != swaps || hops_observed - phase_hops_from != hops))
+      fail($sformatf("%s: the walker walked %0d paths of %0d hops, the counters say %0d swaps and %0d hops",
+                     label, walks_observed - phase_walks_from, hops_observed - phase_hops_from, swaps, hops));
+    phase_swaps.push_back(swaps);
+    phase_hops.push_back(hops);
+    phase_walk_cycles.push_back(walk_cycles);
+    phase_names.push_back(label);
+  endtask
+
+  task automatic clear_swap_phase();
+    clear_counters();
+    phase_walks_from = walks_observed;
+    phase_hops_from = hops_observed;
+  endtask
+
+  // A 90% load raised to 255 slots on every input and output, where about half the requests need a
+  // swap. The raise goes in two halves, whose paths differ in mean length as the frame fills.
+  task automatic stress_swaps();
+    int load[PORTS][PORTS];
+    int order[PORTS];
+    int short_pairs;
+    int permutations;
+    longint settled_cycle;
+    restart_core();
+    set_enable(1);
+    clear_matrix(load);
+    add_permutations(230, 0, 0, load);
+    send_matrix(OP_SET, load);
+    settle(400000);
+    for (int half = 0; half < 2; half++) begin
+      clear_swap_phase();
+      permutations = (half == 0) ? 13 : 12;
+      repeat (permutations) begin
+        rng.permutation(order);
+        for (int i = 0; i < port_count; i++) send_op(OP_ADD, i, order[i], 1);
+      end
+      first_take_cycle = -1;
+      wait_stream_idle();
+      wait_settled(400000, settled_cycle);
+      check_counters($sformatf("stress half %0d", half + 1), PORTS * permutations, 0, first_take_cycle - 1, first_take_cycle, settled_cycle);
+      record_swap_phase($sformatf("stress half %0d", half + 1));
+    end
+    check_frame("stress", 0, short_pairs);
+  endtask
+
+  // WALK_CYCLES counts every cycle of a swap. A walk of L edges adds L cycles to the swap's fixed
+  // part, so WALK_CYCLES less HOP_COUNT must be the same whole number of cycles for every swap, and
+  // the cycles per hop are the growth of WALK_CYCLES per swap with HOP_COUNT per swap between the
+  // two halves of the stress case.
+  task automatic report_walks();
+    longint fixed;
+    longint fixed_phase;
+    longint numerator;
+    longint denominator;
+    fixed = -1;
+    foreach (phase_swaps[n]) begin
+      if (phase_swaps[n] == 0) continue;
+      fixed_phase = (phase_walk_cycles[n] - phase_hops[n]) / phase_swaps[n];
+      if (fixed_phase * phase_swaps[n] != phase_walk_cycles[n] - phase_hops[n])
+        fail($sformatf("%s: WALK_CYCLES less HOP_COUNT is %0d for %0d swaps, not the same for every swap", phase_names[n], phase_walk_cycles[n] - phase_hops[n], phase_swaps[n]));
+      else if (fixed >= 0 && fixed_phase != fixed)
+        fail($sformatf("%s: %0d cycles of a swap are not hops, %0d in the earlier parts", phase_names[n], fixed_phase, fixed));
+      if (fixed < 0) fixed = fixed_phase;
+    end
+    numerator = phase_walk_cycles[1] * phase_swaps[2] - phase_walk_cycles[2] * phase_swaps[1];
+    denominator = phase_hops[1] * phase_swaps[2] - phase_hops[2] * phase_swaps[1];
+    if (denominator == 0) begin
+      fail("the halves of the stress case have paths of the same mean length");
+      return;
+    end
+    $display("FIGURE walk_cycles_per_hop %0.3f", real'(numerator) / real'(denominator));
+    $display("FIGURE swap_cycles_beyond_hops %0d", fixed);
+    if (!walker_bound) begin
+      note("the walker is not observed in this build, so no walk is timed hop by hop");
+    end else begin
+      note($sformatf("walker: %0d paths, %0d hops, %0d walking cycles", walks_observed, hops_observed, walk_cycles_observed));
+      $display("FIGURE walk_end_cycles_per_swap %0.3f", real'(walk_cycles_observed - hops_observed) / real'(walks_observed));
+    end
   endtask
 
   bit test_go = 0;
@@ -1818,6 +2277,7 @@ module tsa_tb;
       pass_frames[n] = new();
       pass_number[n] = -1;
     end
+    checked_frame = new();
     for (int s = 0; s < slot_count; s++) skip_slot[s] = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1825,7 +2285,7 @@ module tsa_tb;
     targets = new();
     estimator = new();
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    if (!(test_name inside {"workload", "resets", "oversub", "release", "commit", "backpressure", "review", "swaps"})) begin
+    if (!(test_name inside {"workload", "lower", "mixed", "resets", "oversub", "release", "commit", "backpressure", "review", "sweep", "swaps"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -1840,6 +2300,22 @@ module tsa_tb;
     wait (test_go);
     if (test_name == "workload") begin
       test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "lower") begin
+      test_lower();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "mixed") begin
+      test_mixed();
       test_finished = 1;
     end
   end
@@ -1894,10 +2370,125 @@ module tsa_tb;
 
   initial begin
     wait (test_go);
+    if (test_name == "sweep") begin
+      test_sweep();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
     if (test_name == "swaps") begin
       test_swaps();
       test_finished = 1;
     end
   end
 
+  // Observers inside the design are bound in the project's own runs only. The sign-off's bench keeps
+  // to the ports, so that it also runs on a netlist.
+`ifdef BENCH_OBSERVERS
+  bind tsa_walker tsa_walk_observer u_walk_observer (
+    .clk(clk),
+    .srst_n(srst_n),
+    .walk_start(walk_start),
+    .walking(walking),
+    .hop(hop),
+    .walk_end(walk_end)
+  );
+
+  bind ICGx1_ASAP7_75t_L tsa_gate_observer u_reset_observer (
+    .CLK(CLK),
+    .ENA(ENA)
+  );
+
+  bind tsa_scanner tsa_blocked_observer u_blocked_observer (
+    .clk(clk),
+    .srst_n(srst_n),
+    .holding(state == CLOSE && !close_grant && !op_blocked),
+    .blocked_mask(blocked_mask)
+  );
+`endif
+
 endmodule
+
+`ifdef BENCH_OBSERVERS
+
+// A walk of L edges is walking for exactly L + 1 cycles, one for each edge followed and one for the
+// end vertex, and starts in the cycle after walk_start. No port shows this, because WALK_CYCLES
+// counts every cycle of a swap, the row reads and write-backs included.
+module tsa_walk_observer (
+  input logic clk,
+  input logic srst_n,
+  input logic walk_start,
+  input logic walking,
+  input logic hop,
+  input logic walk_end
+);
+  import tsa_model_pkg::*;
+
+  bit started;
+  int path_hops;
+  int path_cycles;
+
+  initial walker_bound = 1;
+
+  always @(posedge clk) begin
+    if (!srst_n) begin
+      started = 0;
+      path_hops = 0;
+      path_cycles = 0;
+    end else begin
+      if (started) assert (walking) else $error("walk did not start in the cycle after walk_start");
+      if (walking) begin
+        assert (hop != walk_end) else $error("walking cycle with hop %0b and end %0b", hop, walk_end);
+        path_cycles++;
+        walk_cycles_observed++;
+        if (hop) begin
+          path_hops++;
+          hops_observed++;
+        end
+        if (walk_end) begin
+          assert (path_cycles == path_hops + 1) else $error("walk of %0d hops took %0d cycles", path_hops, path_cycles);
+          walks_observed++;
+          path_hops = 0;
+          path_cycles = 0;
+        end
+      end
+      started = walk_start;
+    end
+  end
+endmodule
+
+// Clock gates stay closed while the core is held in reset, so no gated register is clocked before
+// its first load. No port shows a gate's enable, so the observer is bound to every gate cell.
+module tsa_gate_observer (
+  input logic CLK,
+  input logic ENA
+);
+  import tsa_model_pkg::*;
+
+  always @(posedge CLK) begin
+    if (core_reset_edges >= 3) assert (!ENA) else $error("%m: clock gate enabled while the core is held in reset");
+  end
+endmodule
+
+// The blocked mask marks the pairs of the open word already counted as blocked, so that each is
+// counted once a round. It is cleared when a word is loaded and read only while a word is scanned,
+// so it must simply hold while a word waits to close. No port shows this, because the next load
+// clears whatever the mask held.
+module tsa_blocked_observer (
+  input logic        clk,
+  input logic        srst_n,
+  input logic        holding,
+  input logic [15:0] blocked_mask
+);
+  bit held;
+  logic [15:0] mask_before;
+
+  always @(posedge clk) begin
+    if (srst_n && held) assert (blocked_mask == mask_before) else $error("blocked mask changed from %04h to %04h while a word waited to close", mask_before, blocked_mask);
+    held = srst_n && holding;
+    mask_before = blocked_mask;
+  end
+endmodule
+`endif
