@@ -7,10 +7,11 @@ to the crossbar, which abuts the block along the two notch edges. The block
 takes every layer from M1 to M7 over the L, and its supply enters on the M7
 straps. The behaviour at the ports is specified in the interface chapter.
 
-Figures marked run 016 were read from the routed database of that run by
+Figures marked run 024 were read from the routed database of that run by
 the flow's own queries (the pin report of the finish stage, the abstract,
-the hand-off constraints and the timing models). They change with each
-layout, and the views of a new layout carry the new values.
+the hand-off constraints, the timing models and the scan chain order) or
+taken from its sign-off. They change with each layout, and the views of a
+new layout carry the new values.
 
 Views
 -----
@@ -70,7 +71,7 @@ from M1 to M7 (and the implant, well, gate and active layers) is obstructed
 over the two rectangles of the L, and no layer is obstructed over the notch.
 The obstructions reach 0.023 um beyond the south and north edges, as far as
 the block's metal does. No shape of the layout lies inside the notch on any
-layer (run 016, checked on the GDS).
+layer (run 024, checked on the GDS).
 
 The chip must therefore place its crossbar in the notch by its floorplan
 and not take the bounding box as the block's keep-out. A router that
@@ -82,7 +83,7 @@ Pins
 Signal pins are stubs 0.024 um wide and 0.24 um deep, on M4 on the vertical
 edges and on M5 on the horizontal edges. No pin is on the north edge or on
 the east edge. Positions are the centres of the pins along their edge
-(run 016).
+(run 024).
 
 ===================  =====  ======================================================  =================  =========
 edge                 layer  pins, in order along the edge                           from to (um)       step (um)
@@ -95,12 +96,12 @@ south (y = 0)        M5     ``csr_clk``, ``csr_rst_n``, ``csr_req``, ``csr_we``,
 south (y = 0)        M5     ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and     x 66.876 to        0.192
                             ``scan_out[k]`` in pairs, spread over the channels      212.988
                             of the memory row
-notch (x = 139.644)  M4     ``xbar_cfg[95]`` at the inner corner up to              y 89.004 to        0.192
-                            ``xbar_cfg[0]``, then ``xbar_cfg_valid``,               109.164
+notch (x = 139.644)  M4     ``xbar_cfg[95]`` next to the inner corner up to         y 91.020 to        0.192
+                            ``xbar_cfg[0]``, then ``xbar_cfg_valid``,               111.180
                             ``xbar_strobe``, ``xbar_slot[7]`` up to
                             ``xbar_slot[0]``
-notch (y = 88.020)   M5     ``xbar_cfg[96]`` at the inner corner to                 x 140.652 to       0.192
-                            ``xbar_cfg[191]``                                       158.892
+notch (y = 88.020)   M5     ``xbar_cfg[96]`` next to the inner corner to            x 142.620 to       0.192
+                            ``xbar_cfg[191]``                                       160.860
 ===================  =====  ======================================================  =================  =========
 
 ``xbar_cfg`` is thus in output order. Outputs 0 to 15 leave on the vertical
@@ -112,9 +113,11 @@ Crossbar abutment
 
 The crossbar sits in the notch with its west side on x = 139.644 um and its
 south side on y = 88.020 um. The ``xbar_*`` pins lie on those two edges
-within 21.2 um of the inner corner and face into the notch, so the crossbar
-reaches them on M4 and M5 without crossing the block. The ``xbar_cfg``
-flops stand along the notch edges inside the block.
+between 3.0 and 23.2 um from the inner corner and face into the notch, so
+the crossbar reaches them on M4 and M5 without crossing the block. The first
+3 um on each side of the corner are kept free of pins, because pins closer
+to the corner overfilled the block's routing there. The ``xbar_cfg`` flops
+stand along the notch edges inside the block.
 
 Power
 -----
@@ -134,10 +137,11 @@ No layer over the block is free for chip routing. M1 to M7 are obstructed
 over the L, and the product's stack ends at M7.
 
 The static IR-drop limit is 3% of the 0.7 V supply, 21 mV. The block's own
-drop was 0.40% (2.8 mV) in sign-off run 015, with ideal supplies on the 22
-M7 straps of each net. The chip's supply up to the straps may therefore
-drop 2.60% (18.2 mV). The block's figure rests on estimated power, since
-each 256x64 memory is taken at 2.0 mW and each 64x256 at 2.5 mW.
+drop was 0.40% (2.78 mV, on VSS) in the sign-off of run 024, with ideal
+supplies on the 22 M7 straps of each net. The chip's supply up to the
+straps may therefore drop 2.60% (18.2 mV). The block's figure rests on
+estimated power (61.3 mW on the workload at TT), since each 256x64 memory
+is taken at 2.0 mW and each 64x256 at 2.5 mW.
 
 Clocks and port budgets
 -----------------------
@@ -149,19 +153,21 @@ the block.
 clock        functional   shift         uncertainty     insertion, slow
                                         (setup, hold)   and fast (ps)
 ===========  ===========  ============  ==============  ================
-``clk``      1176 ps      10,000 ps     35 ps, 8 ps     181 to 253,
-                                                        111 to 162
-``csr_clk``  8000 ps      10,000 ps     35 ps, 8 ps     114 to 118,
-                                                        73 to 76
+``clk``      1176 ps      10,000 ps     35 ps, 8 ps     162 to 235,
+                                                        102 to 144
+``csr_clk``  8000 ps      10,000 ps     35 ps, 8 ps     121 to 127,
+                                                        79 to 83
 ===========  ===========  ============  ==============  ================
 
 The insertion delays are the clock-tree arcs of the timing models of run
-016, for a rising edge at zero input transition and before the derate.
+024, for a rising edge at zero input transition and before the derate.
 
 The port budgets are counted from the mean arrival of the clock at the
-block's registers, so they do not move when the block's tree changes. Every
-minimum is 0. In shift, every input and output has a budget of 3000 ps
-against the clock of its side.
+block's registers, so they do not move when the block's tree changes. In the
+sign-off of run 024 that mean was 223, 167 and 135 ps for ``clk`` and 143,
+110 and 91 ps for ``csr_clk`` at SS, TT and FF, and every register on a port
+path was clocked within 9.6 ps of it. Every minimum is 0. In shift, every
+input and output has a budget of 3000 ps against the clock of its side.
 
 ========================================================  ===========  ==========  ===========
 ports, functional mode                                    clock        input max   output max
@@ -184,17 +190,17 @@ for it. An input's maximum adds the late arrival and its minimum the early
 one, and an output's maximum takes off the early arrival and its minimum the
 late one. A plain number cannot hold the reconvergence credit that the
 timer gives between the launching register and the reference register, so
-at the outputs the hand-off constraints are 7 to 17 ps more pessimistic
-than the block's sign-off constraints (run 016). Inputs and every internal
+at the outputs the hand-off constraints are 6 to 34 ps more pessimistic
+than the block's sign-off constraints (run 024). Inputs and every internal
 path time alike under both.
 
 ===========  ======  ============  ============
 clock        corner  early (ps)    late (ps)
 ===========  ======  ============  ============
-``clk``      slow    229.83        270.26
-``clk``      fast    138.71        161.85
-``csr_clk``  slow    118.59        135.92
-``csr_clk``  fast    74.29         84.66
+``clk``      slow    204.95        240.32
+``clk``      fast    126.63        147.04
+``csr_clk``  slow    132.43        151.90
+``csr_clk``  fast    83.57         95.22
 ===========  ======  ============  ============
 
 Both reset inputs are asynchronous and have no hold relation. ``rst_n`` and
@@ -226,8 +232,8 @@ Test
 ----
 
 Sixteen scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
-14 hold the ``clk`` domain with 301 or 302 flops each, and chain 15 holds
-the ``csr_clk`` domain with 60, which makes 4583 scan flops (run 016). The
+14 hold the ``clk`` domain with 375 or 376 flops each, and chain 15 holds
+the ``csr_clk`` domain with 60, which makes 5691 scan flops (run 024). The
 flops of the synchronisers are left out of the chains. A chain inverts where
 a scan flop's output is inverted, and ``scan_chains.tsv`` gives the order.
 
@@ -256,8 +262,9 @@ model for its clock-tree arcs to count.
 ``make compare_views`` reads each model into a fresh timing session behind a
 small wrapper, times the routed block with its parasitics in another, both
 with the block's derates and zero uncertainty, and compares input setup and
-hold and clock-to-output, the worst over the bits of each port. In run 016
-every figure agreed within 0.5 ps at both corners.
+hold and clock-to-output, the worst over the bits of each port. The check
+allows 5 ps. The method was set up in run 016, and in run 024 every figure
+agreed within 0.95 ps at both corners.
 
 Left out or estimated
 ---------------------

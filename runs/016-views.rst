@@ -150,3 +150,31 @@ capacitances. The hand-off constraints were timed only on the block, not
 with a chip. The abstract was read back but not placed against a crossbar
 in a chip floorplan. The ``[[rebuilt]]`` entries are not yet in the sign-off
 configuration, and ``make signoff`` does not build the views.
+
+Layout of the release sweep
+---------------------------
+
+The comparison was repeated on the layout of commit ``8849eda``, which adds
+the release sweep, in a build of its own. The method is unchanged. The
+operating points were equal and the worst difference was 0.95 ps, at the
+setup of ``dmd_data[30]`` in the slow corner. Every difference leaves the
+model on the safe side, with larger setup times and late arrivals and
+smaller early arrivals than the block. The table gives the model's figure
+less the block's, each the worst over the bits of its port group.
+
+=======================  ===========  ==========  ==========
+ports                    figure       slow (ps)   fast (ps)
+=======================  ===========  ==========  ==========
+stream inputs            setup        0.95        0.51
+stream inputs            hold         0.00        0.00
+strobe inputs            setup        0.00        0.00
+strobe inputs            hold         0.00        0.00
+register port inputs     setup        0.54        0.27
+register port inputs     hold         0.00        0.00
+readout outputs          late         0.20        0.07
+readout outputs          early        -0.17       -0.10
+stream ready             late         0.26        0.13
+stream ready             early        -0.27       -0.10
+register port outputs    late         0.20        0.14
+register port outputs    early        -0.06       -0.10
+=======================  ===========  ==========  ==========
