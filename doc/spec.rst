@@ -498,7 +498,7 @@ run                    contents
 ``backpressure``       saturation, register map, stream gaps against
                        register writes
 ``review``, two seeds  design review R1 to R11 and S1 to S5
-``sweep``              design review Q1 to Q3
+``sweep``              design review Q1 to Q3, F1, F3 and F4
 ``swaps``              wrapped free-slot searches, hop rate
 =====================  ======================================================
 
@@ -584,6 +584,38 @@ sweep, and each ends with the frame check.
   RELEASE_COUNT must show whole rows 150 cycles later, and after resuming,
   settling and a refill of both pairs to a full frame every pair must be at
   target in a consistent frame.
+
+The same run then tests the points of the specification's review of the
+sweep, from the random 75% load.
+
+* F1 (sweep turns): eight permutations of loaded pairs are lowered by one,
+  one word every 32 cycles for 8,192 cycles. Ten words in, (9,4) of word 18
+  is raised by four and must reach its target within 3,000 cycles, while a
+  lowered pair is still above its target. The round that the first lowering
+  word starts at word 0 reaches word 18 after about 18 turns of some 90
+  cycles, and a sweep that held the scanner until its mask cleared would
+  serve the pair only after the stream, at least 7,800 cycles after the
+  raise. The allocator must settle within 3,000 cycles of the last word.
+* F3 (settled): with the allocator settled, a stream word that sets a pair
+  to its current target, an add of 0, a subtract of 0 and a PAIR write of
+  the current target must each hold settled low for at least a round of 64
+  words, as ACTIVE_CYCLES shows, and settled must return by itself within
+  2,000 cycles, a clean round of 64 words at the eight cycles of a change
+  of pair with margin. A word with operation 3 and reads of PAIR,
+  DIRECT_COUNT, BLOCKED and INFO must leave it high, with ACTIVE_CYCLES at
+  most 8. None of these cases may assign or release a slot.
+* F4 (enable stop): CONTROL enable is cleared at eight points of a raise by
+  15 permutations to 255 slots a port, where most requests need a swap, and
+  at eight points of the lowering of nearly every pair by one from there.
+  DIRECT_COUNT, SWAP_COUNT, RELEASE_COUNT and the counts of three pairs of
+  the update are read from 150 cycles after the acknowledge of the write, in
+  an order that rotates from case to case, and must not change in the next
+  400 cycles. After enable is set again each update must settle in a
+  consistent frame.
+* F5 (counter identity): after the updates of the ``workload``, ``lower``
+  and ``mixed`` runs and after Q1 to Q3, F1 and F4, the change in the number
+  of slots of the frame read back must equal DIRECT_COUNT plus SWAP_COUNT
+  less RELEASE_COUNT since the counters were cleared.
 
 Hop rate
 ~~~~~~~~

@@ -11,6 +11,9 @@ module tsa_tb;
   localparam int SWEEP_SETTLE_LIMIT = 3000;
   localparam int PAUSE_LEAD = 10;
   localparam int STOP_CYCLES = 150;
+  localparam int STOP_HOLD_CYCLES = 400;
+  localparam int TURN_SERVE_LIMIT = 3000;
+  localparam int CLEAN_ROUND_LIMIT = 2000;
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h400;
   localparam logic [11:0] ADDRESS_STATUS = 12'h401;
@@ -142,6 +145,7 @@ module tsa_tb;
   frame_view pass_frames[4];
   int pass_number[4];
   frame_view checked_frame;
+  longint checked_total = 0;
 
   // loop counts of the tests
   int reset_kinds = 3;
@@ -161,6 +165,15 @@ module tsa_tb;
   int pause_first = 32;
   int pause_cases = 60;
   string pause_name[2] = '{"enable drop", "commit"};
+  int turn_permutations = 8;
+  int turn_gap = 32;
+  int turn_raise_words = 10;
+  int turn_input = 9;
+  int turn_output = 4;
+  int turn_raise = 4;
+  int stop_raise_permutations = 15;
+  int stop_swap_gaps[$] = '{300, 700, 700, 700, 700, 700, 700, 700};
+  int stop_sweep_gaps[$] = '{200, 400, 400, 400, 400, 400, 400, 400};
 
   // swap counters of the parts of a run
   longint phase_swaps[$];
@@ -625,6 +638,21 @@ module tsa_tb;
     note($sformatf("%s: direct %0d, swaps %0d, releases %0d, active cycles %0d of %0d to %0d", label, direct, swaps, releases, active, active_low, active_high));
   endtask
 
+  // The slots of the last checked frame less those of an earlier one must match the counters since
+  // their clear.
+  task automatic check_identity(input string label, input longint total_before);
+    longint direct;
+    longint swaps;
+    longint releases;
+    read_counter(ADDRESS_DIRECT_COUNT, direct);
+    read_counter(ADDRESS_SWAP_COUNT, swaps);
+    read_counter(ADDRESS_RELEASE_COUNT, releases);
+    if (checked_total - total_before != direct + swaps - releases)
+      fail($sformatf("%s: the frame went from %0d to %0d slots, but %0d direct + %0d swaps - %0d releases is %0d", label, total_before, checked_total, direct, swaps, releases, direct + swaps - releases));
+    else
+      note($sformatf("%s: %0d slots changed, as %0d direct + %0d swaps - %0d releases", label, checked_total - total_before, direct, swaps, releases));
+  endtask
+
   // resets
   task automatic start_up();
     int refused;
@@ -763,6 +791,7 @@ module tsa_tb;
     faults = live.tally(label);
     if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
     checked_frame.copy_from(live);
+    checked_total = live.input_load.sum();
 
     // pair registers
     for (int p = 0; p < pair_count; p++) begin
@@ -803,6 +832,7 @@ module tsa_tb;
     commit_and_read(live);
     faults = live.tally(label);
     if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
+    checked_total = live.input_load.sum();
     for (int p = 0; p < pair_count; p++) begin
       if (live.count[p / PORTS][p % PORTS] != targets.current(p / PORTS, p % PORTS))
         fail($sformatf("%s: pair (%0d,%0d) has %0d slots in the frame, target %0d", label, p / PORTS, p % PORTS, live.count[p / PORTS][p % PORTS], targets.current(p / PORTS, p % PORTS)));
@@ -892,6 +922,8 @@ module tsa_tb;
     longint hops;
     longint walk_cycles;
     int short_pairs;
+    longint total_before;
+    total_before = checked_total;
     clear_counters();
     foreach (words[n]) send_word(words[n]);
     first_take_cycle = -1;
@@ -903,6 +935,7 @@ module tsa_tb;
     note($sformatf("%s: %0d words settled in %0d cycles, %0d hops, %0d walk cycles", label, words.size(), settled_cycle - first_take_cycle, hops, walk_cycles));
     check_counters(label, assigned, released, first_take_cycle - 1, first_take_cycle, settled_cycle);
     check_frame(label, all_pairs, short_pairs);
+    check_identity(label, total_before);
     estimator.clear_counters();
     estimator.run_update(words);
     estimator.report(label);
@@ -1901,6 +1934,7 @@ module tsa_tb;
     frame_view live;
     live = new();
     restart_core();
+    clear_counters();
     set_enable(1);
     clear_matrix(load);
     add_permutations(48, 1, 5, load);
@@ -1935,6 +1969,7 @@ module tsa_tb;
       settle(20000);
     end
     check_frame("Q1 busy caches", 0, short_pairs);
+    check_identity("Q1 busy caches", 0);
   endtask
 
   // Q2. The scanner serves (5,0) and (5,15) of word 10 while (5,7) of the same word is lowered, at
@@ -1948,6 +1983,7 @@ module tsa_tb;
     longint start;
     longint longest;
     restart_core();
+    clear_counters();
     set_enable(1);
     clear_matrix(load);
     add_permutations(40, 1, 5, load);
@@ -1968,6 +2004,7 @@ module tsa_tb;
       if (settled_cycle - start > longest) longest = settled_cycle - start;
     end
     check_frame("Q2 open word", 0, short_pairs);
+    check_identity("Q2 open word", 0);
     void'(checked_frame.tally("Q2 open word"));
     for (int j = 0; j < word_pair_count; j++) begin
       read_pair(5, j, target, allocated);
@@ -2074,6 +2111,7 @@ module tsa_tb;
   task automatic review_sweep_pause();
     int short_pairs;
     restart_core();
+    clear_counters();
     set_enable(1);
     for (int k = 0; k < 4; k++) send_op(OP_SET, k / 2, k % 2, FRAME / 2);
     settle(100000);
@@ -2084,6 +2122,7 @@ module tsa_tb;
     send_op(OP_SET, 0, 0, FRAME / 2);
     send_op(OP_SET, 1, 1, FRAME / 2);
     check_frame("Q3 refilled", 0, short_pairs);
+    check_identity("Q3 refilled", 0);
     void'(checked_frame.tally("Q3 refilled"));
     for (int k = 0; k < 2; k++) begin
       if (checked_frame.input_load[k] != FRAME || checked_frame.output_load[k] != FRAME)
@@ -2091,11 +2130,286 @@ module tsa_tb;
     end
   endtask
 
+  // F1. A pair of word 18 is raised while a lowering word every 32 cycles keeps pairs over for about
+  // 8,000 cycles. The raise comes ten words into the stream, when the round begun at word 0 by the
+  // first of them has passed a few words, and the pair must reach its target long before the stream
+  // ends, because the scanner serves one word after every turn of the sweep.
+  task automatic review_sweep_turns(ref int load[PORTS][PORTS]);
+    bit lowered[PORTS][PORTS];
+    bit allowed[PORTS][PORTS];
+    int order[PORTS];
+    int lowering[$];
+    int raised;
+    int target;
+    int allocated;
+    int short_pairs;
+    longint total_before;
+    longint taken_before;
+    longint raised_at;
+    longint served_at;
+    longint lowered_taken;
+    longint releases;
+    longint settled_cycle;
+    total_before = checked_total;
+    clear_counters();
+    for (int p = 0; p < pair_count; p++) lowered[p / PORTS][p % PORTS] = 0;
+    repeat (turn_permutations) begin
+      for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = load[p / PORTS][p % PORTS] > 0 && !lowered[p / PORTS][p % PORTS];
+      if (!random_matching(allowed, order)) begin
+        fail("F1: no permutation of loaded pairs left to lower");
+        return;
+      end
+      for (int i = 0; i < port_count; i++) begin
+        load[i][order[i]]--;
+        lowered[i][order[i]] = 1;
+        lowering.push_back(i * PORTS + order[i]);
+      end
+    end
+    raised = load[turn_input][turn_output] + turn_raise;
+    taken_before = words_taken;
+    served_at = -1;
+    fork
+      begin
+        foreach (lowering[n]) begin
+          send_op(OP_SUBTRACT, lowering[n] / PORTS, lowering[n] % PORTS, 1);
+          core_cycles(turn_gap);
+        end
+      end
+      begin
+        core_cycles(turn_raise_words * turn_gap);
+        raised_at = cycle;
+        send_op(OP_ADD, turn_input, turn_output, turn_raise);
+        forever begin
+          read_pair(turn_input, turn_output, target, allocated);
+          if (target == raised && allocated == raised) break;
+          if (cycle - raised_at > TURN_SERVE_LIMIT) break;
+        end
+        served_at = cycle;
+        lowered_taken = words_taken - taken_before - 1;
+        read_counter(ADDRESS_RELEASE_COUNT, releases);
+        if (allocated != raised)
+          fail($sformatf("F1: (%0d,%0d) has %0d of %0d slots %0d cycles after its raise, with a lowering word every %0d cycles", turn_input, turn_output, allocated, raised, served_at - raised_at, turn_gap));
+        else if (releases >= lowered_taken)
+          fail($sformatf("F1: all %0d lowered pairs were released when (%0d,%0d) was served, so the sweep had no work", lowered_taken, turn_input, turn_output));
+        note($sformatf("F1: (%0d,%0d) served within %0d cycles of its raise, %0d of %0d lowering words taken and %0d released", turn_input, turn_output, served_at - raised_at, lowered_taken, lowering.size(), releases));
+        send_op(OP_SUBTRACT, turn_input, turn_output, turn_raise);
+      end
+    join
+    wait_stream_idle();
+    if (cycle - raised_at < 2 * TURN_SERVE_LIMIT) fail($sformatf("F1: the lowering stream ended only %0d cycles after the raise", cycle - raised_at));
+    wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+    check_frame("F1 sweep turns", 0, short_pairs);
+    check_identity("F1 sweep turns", total_before);
+  endtask
+
+  // counters and watched pair counts, first read rotated by case
+  task automatic stop_snapshot(input int first, input int watched[$], output longint values[6]);
+    int k;
+    int target;
+    int allocated;
+    for (int n = 0; n < 6; n++) begin
+      k = (first + n) % 6;
+      case (k)
+        0: read_counter(ADDRESS_DIRECT_COUNT, values[k]);
+        1: read_counter(ADDRESS_SWAP_COUNT, values[k]);
+        2: read_counter(ADDRESS_RELEASE_COUNT, values[k]);
+        default: begin
+          read_pair(watched[k - 3] / PORTS, watched[k - 3] % PORTS, target, allocated);
+          values[k] = allocated;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic stop_case(input string label, input int index, input int watched[$], output bit busy);
+    logic [31:0] status;
+    longint held[6];
+    longint later[6];
+    string names[6];
+    names = '{"DIRECT_COUNT", "SWAP_COUNT", "RELEASE_COUNT", "", "", ""};
+    for (int k = 0; k < 3; k++) names[3 + k] = $sformatf("the count of (%0d,%0d)", watched[k] / PORTS, watched[k] % PORTS);
+    read_status(status);
+    busy = !status[STATUS_SETTLED];
+    set_enable(0);
+    core_cycles(STOP_CYCLES);
+    stop_snapshot(index, watched, held);
+    core_cycles(STOP_HOLD_CYCLES);
+    stop_snapshot(index, watched, later);
+    for (int k = 0; k < 6; k++) begin
+      if (held[k] != later[k])
+        fail($sformatf("F4 %s, stop %0d: %s went from %0d to %0d while enable was low", label, index, names[k], held[k], later[k]));
+    end
+    note($sformatf("F4 %s, stop %0d: %0s, held at direct %0d, swaps %0d, releases %0d", label, index, busy ? "busy" : "settled", held[0], held[1], held[2]));
+    set_enable(1);
+  endtask
+
+  // F4. One update with CONTROL enable cleared after each gap in cycles from its first word
+  task automatic stop_update(input string label, input int gaps[$], input int assigned, input int released, ref logic [31:0] words[$]);
+    int watched[$];
+    int busy_cases;
+    int short_pairs;
+    bit busy;
+    logic [31:0] word;
+    longint total_before;
+    longint direct;
+    longint swaps;
+    longint releases;
+    longint settled_cycle;
+    total_before = checked_total;
+    clear_counters();
+    for (int k = 0; k < 3; k++) begin
+      word = words[rng.below(words.size())];
+      watched.push_back(int'(word[28:24]) * PORTS + int'(word[20:16]));
+    end
+    foreach (words[n]) send_word(words[n]);
+    busy_cases = 0;
+    foreach (gaps[n]) begin
+      core_cycles(gaps[n]);
+      stop_case(label, n, watched, busy);
+      busy_cases += int'(busy);
+    end
+    if (busy_cases < gaps.size() - 1) fail($sformatf("F4 %s: only %0d of %0d stops came while the allocator was busy", label, busy_cases, gaps.size()));
+    wait_stream_idle();
+    wait_settled(400000, settled_cycle);
+    check_frame($sformatf("F4 %s", label), 0, short_pairs);
+    check_identity($sformatf("F4 %s", label), total_before);
+    read_counter(ADDRESS_DIRECT_COUNT, direct);
+    read_counter(ADDRESS_SWAP_COUNT, swaps);
+    read_counter(ADDRESS_RELEASE_COUNT, releases);
+    if (direct + swaps != assigned || releases != released)
+      fail($sformatf("F4 %s: %0d direct, %0d swaps and %0d releases for %0d raised and %0d lowered slots", label, direct, swaps, releases, assigned, released));
+    if (label == "swaps" && swaps == 0) fail("F4 swaps: the update made no swap");
+  endtask
+
+  // F3. ACTIVE_CYCLES, cleared while settled, counts the cycles in which settled is low
+  task automatic settled_case(input int kind, input int i, input int j);
+    logic [31:0] status;
+    logic [31:0] data;
+    int target;
+    int allocated;
+    int low_reads;
+    bit clears;
+    longint start;
+    longint active;
+    string kinds[6];
+    kinds = '{"set to the same value", "add of 0", "subtract of 0", "PAIR write of the same value", "no-operation word", "register reads"};
+    clears = kind < 4;
+    read_status(status);
+    if (!status[STATUS_SETTLED]) fail($sformatf("F3 %s: STATUS 0x%0h before the case", kinds[kind], status));
+    write_register(ADDRESS_ACTIVE_CYCLES, '0);
+    start = cycle;
+    case (kind)
+      0: send_op(OP_SET, i, j, targets.current(i, j));
+      1: send_op(OP_ADD, i, j, 0);
+      2: send_op(OP_SUBTRACT, i, j, 0);
+      3: write_pair(i, j, targets.current(i, j));
+      4: send_op(OP_NOP, i, j, rng.between(1, 255));
+      default: begin
+        read_pair(i, j, target, allocated);
+        read_register(ADDRESS_DIRECT_COUNT, data);
+        read_register(ADDRESS_BLOCKED, data);
+        read_register(ADDRESS_INFO, data);
+      end
+    endcase
+    wait_stream_idle();
+    low_reads = 0;
+    forever begin
+      read_status(status);
+      if (status[STATUS_SETTLED]) break;
+      low_reads++;
+      if (cycle - start > CLEAN_ROUND_LIMIT) begin
+        fail($sformatf("F3 %s on (%0d,%0d): not settled again after %0d cycles", kinds[kind], i, j, cycle - start));
+        break;
+      end
+    end
+    read_counter(ADDRESS_ACTIVE_CYCLES, active);
+    if (clears && active < word_count)
+      fail($sformatf("F3 %s on (%0d,%0d): settled was low for %0d cycles, less than a round of %0d words", kinds[kind], i, j, active, word_count));
+    if (!clears && (low_reads > 0 || active > COUNTER_SLACK))
+      fail($sformatf("F3 %s on (%0d,%0d): settled was low for %0d cycles and in %0d reads", kinds[kind], i, j, active, low_reads));
+    note($sformatf("F3 %s on (%0d,%0d): settled low for %0d cycles, %0d reads saw it low, settled again within %0d cycles", kinds[kind], i, j, active, low_reads, cycle - start));
+  endtask
+
+  task automatic review_settled();
+    longint direct;
+    longint swaps;
+    longint releases;
+    int pair;
+    clear_counters();
+    settle(SWEEP_SETTLE_LIMIT);
+    for (int round = 0; round < 2; round++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        pair = rng.below(PORTS * PORTS);
+        settled_case(kind, pair / PORTS, pair % PORTS);
+      end
+    end
+    read_counter(ADDRESS_DIRECT_COUNT, direct);
+    read_counter(ADDRESS_SWAP_COUNT, swaps);
+    read_counter(ADDRESS_RELEASE_COUNT, releases);
+    if (direct != 0 || swaps != 0 || releases != 0)
+      fail($sformatf("F3: writes that changed no target made %0d direct, %0d swaps and %0d releases", direct, swaps, releases));
+  endtask
+
+  // F1, then F4 with a raise to 255 slots a port, where most requests need a swap, and a lower of
+  // nearly every pair by one from there, whose first rows release up to 32 slots each. F3 ends it.
+  task automatic review_turns_and_stops();
+    int load[PORTS][PORTS];
+    bit lowered[PORTS][PORTS];
+    bit allowed[PORTS][PORTS];
+    int order[PORTS];
+    logic [31:0] words[$];
+    int short_pairs;
+    restart_core();
+    build_load(load);
+    review_sweep_turns(load);
+
+    // near full
+    repeat (FRAME - 1 - 192 + turn_permutations - stop_raise_permutations) begin
+      rng.permutation(order);
+      for (int i = 0; i < port_count; i++) begin
+        load[i][order[i]]++;
+        send_op(OP_ADD, i, order[i], 1);
+      end
+    end
+    check_frame("F4 near full", 0, short_pairs);
+    repeat (stop_raise_permutations) begin
+      rng.permutation(order);
+      for (int i = 0; i < port_count; i++) begin
+        load[i][order[i]]++;
+        words.push_back(demand_word(OP_ADD, i, order[i], 1));
+      end
+    end
+    stop_update("swaps", stop_swap_gaps, PORTS * stop_raise_permutations, 0, words);
+
+    // all lower from the full frame
+    words = {};
+    for (int p = 0; p < pair_count; p++) lowered[p / PORTS][p % PORTS] = 0;
+    repeat (32) begin
+      for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = load[p / PORTS][p % PORTS] > 0 && !lowered[p / PORTS][p % PORTS];
+      if (!random_matching(allowed, order)) begin
+        for (int p = 0; p < pair_count; p++) allowed[p / PORTS][p % PORTS] = load[p / PORTS][p % PORTS] > 0;
+        if (!random_matching(allowed, order)) begin
+          fail("F4: no permutation left among the loaded pairs");
+          return;
+        end
+      end
+      for (int i = 0; i < port_count; i++) begin
+        load[i][order[i]]--;
+        lowered[i][order[i]] = 1;
+        words.push_back(demand_word(OP_SUBTRACT, i, order[i], 1));
+      end
+    end
+    stop_update("sweep", stop_sweep_gaps, 0, PORTS * 32, words);
+
+    review_settled();
+  endtask
+
   task automatic test_sweep();
     strobe_run = 1;
     review_cached_release();
     review_open_word_release();
     review_sweep_pause();
+    review_turns_and_stops();
   endtask
 
   // pair of a near port and a far port, mirrored so that the near port is an output
