@@ -281,3 +281,10 @@ Left out or estimated
 * The hand-off constraints lose the reconvergence credit at the outputs, as
   given above.
 * The SPEF of both corners come from one set of extraction rules.
+* The block's DRC was judged on a sample of 72 of its 360 windows of 10 um
+  in the sign-off run, and on four more draws of the same size. Three draws
+  found markers of rule V0.M1.AUX.3 at three places inside AO21x1 cells,
+  at (208.85, 64.67), (208.74, 65.20) and (138.68, 71.14) um, where the
+  router joined two V1 cuts on one M1 pin by a stub over the cell's V0. A
+  scan of the GDS finds the pattern nowhere else. They are not mended in
+  this release, and the chip's full-die DRC will show them.

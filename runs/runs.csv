@@ -20,3 +20,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,route,256,,,,1,,5264.1,37358,out-view clears by broadcast (d3b01f0); one cell over at the pin face of u_out_view_0 (70.7 31.4) um
 022,route,256,193.8,0.0,3.7,0,404,,,soft blockages over the pin channels of the memory row; routed; trials with a 0.10 reserve on M4 or 0.20 on M2-M7 also routed and were not taken
 023,gds,256,176.8,0.0,5.4,0,404,5444.3,39021,first whole layout of the sweep (8849eda) with the new memory clock buffers; sign-off slack electrical routing placement size pass; own checks pass but the old 52 +/- 1 % utilization bound
+024,signoff,256,176.8,0.0,5.4,0,0,5444.3,39021,make signoff from a clean checkout of e33c70f (release 1.0); SIGNOFF PASS with 29 checks; own checks pass; figures recorded; DRC seed draws 2, 4 and 5 found three V0.M1.AUX.3 markers that the default draw missed
