@@ -2,17 +2,19 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tb/tb.mk
 include checks/checks.mk
 include tools/equiv.mk
 include tools/simulation.mk
 
 SIGNOFF_CONFIG := signoff/tsa.toml
+SIGNOFF_ECO_CONFIG := signoff/tsa-1.1.toml
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
-CI_STEPS := ci-function check_floorplan equiv ci-early
+CI_STEPS := ci-function ci-eco-config check_floorplan equiv ci-early
 
-.PHONY: ci ci-function ci-early signoff signoff-run handoff clean
+.PHONY: ci ci-function ci-eco-config ci-early signoff signoff-run signoff-eco-run eco-own-checks handoff clean
 
 # landing checks, each run even after a failure
 ci:
@@ -27,20 +29,31 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/function
 
+ci-eco-config:
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock --out $(CI_OUT)/eco-lock
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_3_place.def --out $(CI_OUT)/early
 
-# views for the chip's integration
-handoff: gds views image
+# views for the chip's integration, those of release 1.1 from the repaired layout
+handoff: eco-handoff
 
-# full rebuild and sign-off
+# full rebuild and sign-off of release 1.0 and of its repair
 signoff-run: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa
+
+signoff-eco-run: eco-gds eco-views
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa-1.1
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_OUT)/7_final.def FINAL_GDS=$(ECO_OUT)/7_final.gds \
+	SCAN_NETLIST=$(ECO_OUT)/7_final.v CHECKS_OUT=$(BUILD)/checks-1.1
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 clean:
