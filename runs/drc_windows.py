@@ -1,0 +1,138 @@
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+# windows of the sign-off's DRC draws, and those of the layout that no draw has checked
+# usage: drc_windows.py LAYOUT.gds DRAW_OUT...
+# Each draw is a sign-off output folder. A window is placed by the vias that the draw clipped to it, which reach
+# about 0.6 um past its edges, and goes to the cell of the grid, as the draw's own note counts it, that holds their
+# extent and most of it. Cells are kept whole in a window, so their shapes place nothing.
+
+halo = 0.6
+slack_um = 0.5
+window_um = 10.0
+via_layers = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
+wire_layers = [(19, 0), (20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0)] + via_layers
+boundary_layer = 235
+
+
+def fail(text):
+    sys.exit(f"drc_windows: {text}")
+
+
+if len(sys.argv) < 3:
+    fail("usage: drc_windows.py LAYOUT.gds DRAW_OUT...")
+
+# grid of the die
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+die = top.dbbox_per_layer(layout.layer(boundary_layer, 0))
+if die.empty():
+    fail(f"{sys.argv[1]} has no outline on layer {boundary_layer}")
+columns = math.ceil(round(die.width(), 3) / window_um)
+rows = math.ceil(round(die.height(), 3) / window_um)
+pitch_x = die.width() / columns
+pitch_y = die.height() / rows
+
+
+def window_box(column, row):
+    return db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
+                   die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+
+
+# windows that hold wires or vias of the layout's own
+holding = set()
+for layer in wire_layers:
+    index = layout.find_layer(*layer)
+    if index is None:
+        fail(f"{sys.argv[1]} has no layer {layer[0]}/{layer[1]}")
+    region = db.Region(top.shapes(index))
+    for column in range(columns):
+        for row in range(rows):
+            if not (column, row) in holding:
+                probe = db.Region(window_box(column, row).to_itype(layout.dbu))
+                if not (region & probe).is_empty():
+                    holding.add((column, row))
+
+# windows of each draw
+draws = []
+for folder in sys.argv[2:]:
+    folder = Path(folder)
+    report = folder / "report.json"
+    if not report.is_file():
+        fail(f"{folder} has no report.json")
+    check = json.loads(report.read_text())["checks"].get("drc")
+    if not check or check.get("status") not in ("pass", "fail"):
+        fail(f"{folder}: the drc check did not finish")
+    counts = [re.search(r"ran on (\d+) of the die's (\d+) windows", note) for note in check.get("notes", [])]
+    counts = [match for match in counts if match]
+    if len(counts) != 1:
+        fail(f"{folder}: no note gives the windows of the draw")
+    drawn, total = int(counts[0].group(1)), int(counts[0].group(2))
+    if total != columns * rows:
+        fail(f"{folder}: the draw counts {total} windows, and the grid has {columns * rows}")
+    windows = []
+    files = sorted((folder / "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
+    for path in files:
+        clip = db.Layout()
+        clip.read(str(path))
+        cell = clip.top_cell()
+        left = bottom = math.inf
+        right = top = -math.inf
+        # a window with cells and no wires is placed by its cells
+        layers = [clip.find_layer(*layer) for layer in via_layers]
+        layers = [index for index in layers if index is not None and not cell.dbbox_per_layer(index).empty()]
+        if not layers:
+            layers = [index for index in clip.layer_indexes() if clip.get_info(index).layer != boundary_layer]
+        for index in layers:
+            box = cell.dbbox_per_layer(index)
+            if box.empty():
+                continue
+            left = min(left, box.left)
+            right = max(right, box.right)
+            bottom = min(bottom, box.bottom)
+            top = max(top, box.top)
+        if left > right or bottom > top:
+            fail(f"{path}: no clipped shape places the window")
+        extent = db.DBox(left, bottom, right, top)
+        places = []
+        for column in range(columns):
+            for row in range(rows):
+                box = window_box(column, row)
+                reach = box.enlarged(halo + slack_um, halo + slack_um)
+                if reach.contains(extent.p1) and reach.contains(extent.p2):
+                    places.append(((box & extent).area(), column, row))
+        places.sort(reverse=True)
+        if not places or places[0][0] <= 0 or (len(places) > 1 and places[1][0] == places[0][0]):
+            fail(f"{path}: the clipped shapes span {extent}, which fits no single window")
+        column, row = places[0][1:]
+        windows.append((column, row))
+    if len(windows) != drawn or len(set(windows)) != drawn:
+        fail(f"{folder}: {len(set(windows))} windows placed for the {drawn} of its note")
+    markers = check["figures"].get("drc_violations", {}).get("value")
+    draws.append((folder.name, set(windows), markers))
+
+# table of the draws
+print(f"grid: {columns} x {rows} windows of {pitch_x:.3f} x {pitch_y:.3f} um, {len(holding)} holding wires")
+checked = set()
+print("draw\twindows\tnew\tchecked\tmarkers")
+for name, windows, markers in draws:
+    new = windows - checked
+    checked |= windows
+    print(f"{name}\t{len(windows)}\t{len(new)}\t{len(checked & holding)}\t{markers}")
+unchecked = sorted(holding - checked, key=lambda cell: (cell[1], cell[0]))
+print(f"unchecked: {len(unchecked)} of {len(holding)} windows holding wires")
+for row in reversed(range(rows)):
+    line = ""
+    for column in range(columns):
+        cell = (column, row)
+        line += "#" if cell in checked else ("." if cell in holding else " ")
+    print(f"{die.bottom + row * pitch_y:7.2f} {line}")
+for column, row in unchecked:
+    box = window_box(column, row)
+    print(f"unchecked window ({column}, {row}): x {box.left:.2f} to {box.right:.2f}, y {box.bottom:.2f} to {box.top:.2f} um")
