@@ -20,6 +20,11 @@ failing test. The release sweep is such a change: design review S2 showed
 that an update which lowers many pairs could not meet the update limit. It
 goes into the RTL itself and keeps the frozen outline.
 
+Release 1.1 changes only the wires of three nets of release 1.0's layout,
+by a repair stage on its final database. The RTL, the constraints and the
+flow of release 1.0 stay as they are, so that release 1.0 is still built
+exactly and the repair applies to it.
+
 Level and parameters
 --------------------
 
@@ -434,7 +439,10 @@ Layers and power
 
 A set-up script derives the seven-layer technology LEF, the extraction
 rules and the router's layer list from the installed kit, without M8, M9, V7
-and V8. Signals and the grid both stop at M7. The grid has M1 and M2 rails,
+and V8. Signals and the grid both stop at M7. Signals are routed globally
+on M2 to M7. Release 1.0's detailed routing also uses M1, and across a pin
+over a gate contact an M1 wire breaks the kit's V0 enclosure rule, so the
+repair of release 1.1 routes from M2 and a new layout should do the same. The grid has M1 and M2 rails,
 M5 straps that also join the macros' M4 supply stripes, M6 straps, and M7
 straps that are the block's supply pins. The grid uses at most 25% of the
 tracks of M6 and of M7.
