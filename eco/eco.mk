@@ -4,7 +4,7 @@ ECO_LOGS := $(ECO_OUT)/logs
 ECO_REPORTS := $(ECO_OUT)/reports
 ECO_START := $(FLOW_OUT)/6_final.odb
 
-.PHONY: eco-repair eco-finish eco-gds eco-image eco-views eco-compare-views eco-handoff eco-update-views
+.PHONY: eco-repair eco-finish eco-gds eco-image eco-views eco-compare-views eco-handoff eco-update-views eco-repair-picture
 
 # V0 cuts of the kit's cells, which their abstracts leave out
 $(ECO_OUT)/cell_v0.tsv: $(call sums,eco/cell_cuts.py)
@@ -97,3 +97,7 @@ eco-update-views: $(ECO_OUT)/7_final.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_
 	@mkdir -p views
 	cp $(ECO_OUT)/7_final.lef views/$(DESIGN).lef
 	$(foreach corner,$(VIEW_CORNERS),cp $(ECO_OUT)/7_final_$(corner).lib views/$(DESIGN)_$(corner).lib;)
+
+# picture of the first repaired place, before and after, for the run record
+eco-repair-picture: $(FLOW_OUT)/6_final.gds $(ECO_OUT)/7_final.gds
+	$(LAYOUT_PYTHON) eco/repair_picture.py $(FLOW_OUT)/6_final.gds $(ECO_OUT)/7_final.gds 138.681 71.145 runs/026-repair.png
