@@ -9,14 +9,15 @@ import klayout.db as db
 # windows of the sign-off's DRC draws, and those of the layout that no draw has checked
 # usage: drc_windows.py LAYOUT.gds DRAW_OUT...
 # Each draw is a sign-off output folder. A window is placed by the vias that the draw clipped to it, which reach
-# about 0.6 um past its edges, and goes to the cell of the grid, as the draw's own note counts it, that holds their
-# extent and most of it. Cells are kept whole in a window, so their shapes place nothing.
+# about 0.6 um past its edges, in the grid that the draw's own note counts. Cells are kept whole in a window, so
+# their shapes place only a window without vias. V5 and V6 of the grid are kept whole too.
 
 halo = 0.6
-slack_um = 0.5
+slack_um = 0.1
 window_um = 10.0
-via_layers = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
-wire_layers = [(19, 0), (20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0)] + via_layers
+via_layers = [(21, 0), (25, 0), (35, 0), (45, 0)]
+grid_via_layers = [(55, 0), (65, 0)]
+wire_layers = [(19, 0), (20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0)] + via_layers + grid_via_layers
 boundary_layer = 235
 
 
@@ -77,6 +78,7 @@ for folder in sys.argv[2:]:
     if total != columns * rows:
         fail(f"{folder}: the draw counts {total} windows, and the grid has {columns * rows}")
     windows = []
+    placed = []
     files = sorted((folder / "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
     for path in files:
         clip = db.Layout()
@@ -100,18 +102,31 @@ for folder in sys.argv[2:]:
         if left > right or bottom > top:
             fail(f"{path}: no clipped shape places the window")
         extent = db.DBox(left, bottom, right, top)
-        places = []
+        candidates = []
         for column in range(columns):
             for row in range(rows):
                 box = window_box(column, row)
                 reach = box.enlarged(halo + slack_um, halo + slack_um)
                 if reach.contains(extent.p1) and reach.contains(extent.p2):
-                    places.append(((box & extent).area(), column, row))
-        places.sort(reverse=True)
-        if not places or places[0][0] <= 0 or (len(places) > 1 and places[1][0] == places[0][0]):
-            fail(f"{path}: the clipped shapes span {extent}, which fits no single window")
-        column, row = places[0][1:]
-        windows.append((column, row))
+                    candidates.append(((box & extent).area(), column, row))
+        if not candidates:
+            fail(f"{path}: the clipped shapes span {extent}, which fits no window")
+        placed.append((path, candidates))
+
+    # A window whose shapes lie only in its margin also fits its neighbour. A draw takes each window once, so the
+    # neighbour is ruled out where another window of the draw holds it, and otherwise the window with the least of
+    # the shapes is taken, which never counts a window of the logic as checked by a strip of its margin.
+    taken = {(column, row) for path, candidates in placed if len(candidates) == 1 for _, column, row in candidates}
+    for path, candidates in placed:
+        if len(candidates) > 1:
+            free = [candidate for candidate in candidates if candidate[1:] not in taken] or candidates
+            free.sort()
+            if len(free) > 1 and free[0][0] == free[1][0]:
+                fail(f"{path}: the clipped shapes fit {len(free)} windows alike")
+            windows.append(free[0][1:])
+            taken.add(free[0][1:])
+        else:
+            windows.append(candidates[0][1:])
     if len(windows) != drawn or len(set(windows)) != drawn:
         fail(f"{folder}: {len(set(windows))} windows placed for the {drawn} of its note")
     markers = check["figures"].get("drc_violations", {}).get("value")
@@ -131,7 +146,7 @@ for row in reversed(range(rows)):
     line = ""
     for column in range(columns):
         cell = (column, row)
-        line += "#" if cell in checked else ("." if cell in holding else " ")
+        line += " " if cell not in holding else ("#" if cell in checked else ".")
     print(f"{die.bottom + row * pitch_y:7.2f} {line}")
 for column, row in unchecked:
     box = window_box(column, row)
