@@ -13,37 +13,48 @@ the hand-off constraints, the timing models and the scan chain order) or
 taken from its sign-off. They change with each layout, and the views of a
 new layout carry the new values.
 
+Release 1.1 is the layout of run 024 with the wires of three nets inside
+the block routed again (run 026). Its cells, pins, outline, clock tree and
+supply straps are those of run 024, and its abstract is the same file. The
+clock arrivals in its hand-off constraints differ from run 024's by
+0.0001 ps, so every figure marked run 024 also holds for release 1.1.
+
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout, through the whole
-flow, and then compares the timing models with the routed block. The files
-are written to ``build/flow/``. The abstract and the two timing models are
-also committed under ``views/`` (``make update_views`` copies them there
-after a layout change), and the sign-off run compares the committed copies
-with the ones that it finds built.
+``make handoff`` builds every view of release 1.1 from a clean checkout:
+the whole flow to release 1.0's final database, the repair, and the flow's
+own finish, view and GDS steps on the repaired database. It then compares
+the timing models with the routed block. The files are written to
+``build/eco/``. The abstract and the two timing models are also committed
+under ``views/`` (``make eco-update-views`` copies them there), and the
+sign-off run compares the committed copies with the ones that it finds
+built.
 
-=============================  ======================  ====================================================
-file in ``build/flow/``        written by              contents
-=============================  ======================  ====================================================
-``6_final.gds``                ``make gds``            layout with the kit's cells merged and the
-                                                       memory cells empty
-``6_final.lef``                ``make finish``         abstract of the L, committed as ``views/tsa.lef``
-``6_final_slow.lib``,          ``make views``          timing models at the slow and the fast corner,
-``6_final_fast.lib``                                   committed as ``views/tsa_slow.lib`` and
-                                                       ``views/tsa_fast.lib``
-``6_final.v``                  ``make finish``         netlist after routing
-``6_final_slow.spef``,         ``make finish``         parasitics from the seven-layer extraction rules,
-``6_final_fast.spef``                                  one set for both corners
-``6_final_func_slow.sdc`` and  ``make views``          constraints of the functional and the shift mode
-three more (``func``,                                  at each corner, as the timer writes them after the
-``shift`` by ``slow``,                                 clock tree
+=============================  ==========================  ====================================================
+file in ``build/eco/``         written by                  contents
+=============================  ==========================  ====================================================
+``7_final.gds``                ``make eco-gds``            layout with the kit's cells merged and the
+                                                           memory cells empty
+``7_final.lef``                ``make eco-finish``         abstract of the L, committed as ``views/tsa.lef``
+``7_final_slow.lib``,          ``make eco-views``          timing models at the slow and the fast corner,
+``7_final_fast.lib``                                       committed as ``views/tsa_slow.lib`` and
+                                                           ``views/tsa_fast.lib``
+``7_final.v``                  ``make eco-finish``         netlist after routing
+``7_final_slow.spef``,         ``make eco-finish``         parasitics from the seven-layer extraction rules,
+``7_final_fast.spef``                                      one set for both corners
+``7_final_func_slow.sdc`` and  ``make eco-views``          constraints of the functional and the shift mode
+three more (``func``,                                      at each corner, as the timer writes them after the
+``shift`` by ``slow``,                                     clock tree
 ``fast``)
-``scan_chains.tsv``            ``make place``          order of the scan chains (chain, position,
-                                                       instance, clock)
-``reports/views/compare.rpt``  ``make compare_views``  models against the routed block
-``6_final.png``                ``make image``          picture of the layout
-=============================  ======================  ====================================================
+``reports/views/compare.rpt``  ``make eco-compare-views``  models against the routed block
+``7_final.png``                ``make eco-image``          picture of the layout
+=============================  ==========================  ====================================================
+
+The scan chain order is ``build/flow/scan_chains.tsv``, written by ``make
+place``, since the repair changes no connection. Release 1.0's views are
+still built by ``make gds`` and ``make views`` into ``build/flow/``, under
+the names ``6_final``.
 
 Outline and abstract
 --------------------
@@ -137,8 +148,9 @@ No layer over the block is free for chip routing. M1 to M7 are obstructed
 over the L, and the product's stack ends at M7.
 
 The static IR-drop limit is 3% of the 0.7 V supply, 21 mV. The block's own
-drop was 0.40% (2.78 mV, on VSS) in the sign-off of run 024, with ideal
-supplies on the 22 M7 straps of each net. The chip's supply up to the
+drop was 0.40% (2.78 mV, on VSS) in the sign-off of run 024, and the same
+in that of release 1.1 in run 026, with ideal supplies on the 22 M7 straps
+of each net. The chip's supply up to the
 straps may therefore drop 2.60% (18.2 mV). The block's figure rests on
 estimated power (61.3 mW on the workload at TT), since each 256x64 memory
 is taken at 2.0 mW and each 64x256 at 2.5 mW.
@@ -263,8 +275,9 @@ model for its clock-tree arcs to count.
 small wrapper, times the routed block with its parasitics in another, both
 with the block's derates and zero uncertainty, and compares input setup and
 hold and clock-to-output, the worst over the bits of each port. The check
-allows 5 ps. The method was set up in run 016, and in run 024 every figure
-agreed within 0.95 ps at both corners.
+allows 5 ps. The method was set up in run 016. In run 024, and again for
+release 1.1 in run 026, every figure agreed within 0.95 ps at both
+corners.
 
 Left out or estimated
 ---------------------
@@ -281,10 +294,10 @@ Left out or estimated
 * The hand-off constraints lose the reconvergence credit at the outputs, as
   given above.
 * The SPEF of both corners come from one set of extraction rules.
-* The block's DRC was judged on a sample of 72 of its 360 windows of 10 um
-  in the sign-off run, and on four more draws of the same size. Three draws
-  found markers of rule V0.M1.AUX.3 at three places inside AO21x1 cells,
-  at (208.85, 64.67), (208.74, 65.20) and (138.68, 71.14) um, where the
-  router joined two V1 cuts on one M1 pin by a stub over the cell's V0. A
-  scan of the GDS finds the pattern nowhere else. They are not mended in
-  this release, and the chip's full-die DRC will show them.
+* The block's DRC was judged by the sign-off's deck on windows of 10 um,
+  72 a draw. For release 1.1, 28 draws checked 266 of the 306 windows that
+  hold wires and found no marker beyond the rules that the kit's stock
+  blocks break. The other 40 windows came up in no draw: 36 over the
+  memories, where the M5 to M7 grid and signal wires cross them, and four
+  at edges of the logic. The run record of release 1.1 maps them. The
+  chip's full-die DRC is the first to check them.
