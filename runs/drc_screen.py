@@ -1,0 +1,110 @@
+import json
+import os
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+from drc_windows import Grid, fail
+
+# choice of seeds for the sign-off's DRC draws, so that few whole draws check every window that holds wires
+#
+#   drc_screen.py start CONFIG SEED OUT [CORES]  start a draw and stop it once it has written its window layouts
+#   drc_screen.py place LAYOUT.gds LIST OUT...   add the windows of stopped draws to LIST (a JSON file)
+#   drc_screen.py choose LAYOUT.gds LIST DRAW... the seeds of LIST (or of the lists in a folder LIST) that best add
+#                                                to the whole draws given
+#
+# A stopped draw checks nothing: it only shows which windows its seed takes. Only whole draws count as checked.
+
+
+def stop(process, out):
+    os.killpg(process.pid, signal.SIGKILL)
+    process.wait()
+    # the deck's own processes leave the draw's process group
+    subprocess.run(["pkill", "-KILL", "-f", f"{out.resolve()}/drc/"], check=False)
+
+
+def start(config, seed, out, cores="1"):
+    out = Path(out)
+    marker = out / "drc" / "window0.log.cmd"
+    log = open(f"{out}.log", "w")
+    process = subprocess.Popen(["signoff", "run", config, "--only", "drc", "--seed", str(seed), "-j", str(cores), "--out", str(out)],
+                               stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+    # the deck starts on the first window once every window layout is written
+    deadline = time.time() + 1800
+    while not marker.exists():
+        if process.poll() is not None:
+            fail(f"seed {seed}: the draw ended (exit {process.returncode}) before its window layouts were written")
+        if time.time() > deadline:
+            stop(process, out)
+            fail(f"seed {seed}: no window layouts after 30 minutes")
+        time.sleep(2)
+    stop(process, out)
+    print(f"seed {seed}: {len(list((out / 'drc').glob('window*.gds')))} window layouts in {out}")
+
+
+def place(gds, listing, folders):
+    grid = Grid(gds)
+    # the sign-off checks 36 windows or a fifth of the die's, whichever is more
+    drawn = max(36, grid.columns * grid.rows // 5)
+    listing = Path(listing)
+    seeds = json.loads(listing.read_text()) if listing.is_file() else {}
+    refused = []
+    for folder in folders:
+        folder = Path(folder)
+        seed = folder.name.removeprefix("seed")
+        if not seed.isdigit():
+            fail(f"{folder}: the folder's name gives no seed")
+        if not (folder / "drc" / "window0.log.cmd").is_file():
+            print(f"seed {seed}: not placed, since the draw did not reach its deck and its window layouts may be "
+                  f"incomplete")
+            refused.append(seed)
+            continue
+        seeds[seed] = sorted(grid.place(folder, drawn))
+        print(f"seed {seed}: {len(seeds[seed])} windows")
+        listing.write_text(json.dumps(seeds, indent=0, sort_keys=True) + "\n")
+    if refused:
+        fail(f"{len(refused)} folders not placed: seeds {' '.join(refused)}")
+
+
+def choose(gds, listing, folders):
+    grid = Grid(gds)
+    checked = set()
+    for folder in folders:
+        windows, _ = grid.draw(Path(folder))
+        checked |= windows
+    listing = Path(listing)
+    seeds = {}
+    for path in sorted(listing.glob("*.json")) if listing.is_dir() else [listing]:
+        for seed, windows in json.loads(path.read_text()).items():
+            seeds[seed] = {tuple(window) for window in windows}
+    missing = grid.holding - checked
+    print(f"{len(checked & grid.holding)} of {len(grid.holding)} windows holding wires checked by {len(folders)} draws; "
+          f"{len(missing)} unchecked; {len(seeds)} seeds screened")
+    # how often the screened seeds take each unchecked window
+    for window in sorted(missing, key=lambda cell: (cell[1], cell[0])):
+        takers = sorted((seed for seed in seeds if window in seeds[seed]), key=int)
+        print(f"window {window}: taken by {len(takers)} seeds: {' '.join(takers)}")
+    # greedy cover: each next seed adds the most unchecked windows
+    print("seed\tnew\tleft")
+    while missing:
+        seed = max(sorted(seeds, key=int), key=lambda seed: len(seeds[seed] & missing))
+        new = seeds[seed] & missing
+        if not new:
+            break
+        missing -= new
+        print(f"{seed}\t{len(new)}\t{len(missing)}")
+    print(f"no screened seed takes {len(missing)} windows: "
+          + " ".join(f"({column}, {row})" for column, row in sorted(missing, key=lambda cell: (cell[1], cell[0]))))
+
+
+if __name__ == "__main__":
+    if len(sys.argv) in (5, 6) and sys.argv[1] == "start":
+        start(*sys.argv[2:])
+    elif len(sys.argv) >= 5 and sys.argv[1] == "place":
+        place(sys.argv[2], sys.argv[3], sys.argv[4:])
+    elif len(sys.argv) >= 4 and sys.argv[1] == "choose":
+        choose(sys.argv[2], sys.argv[3], sys.argv[4:])
+    else:
+        fail("usage: drc_screen.py start CONFIG SEED OUT [CORES] | place LAYOUT.gds LIST OUT... | choose LAYOUT.gds LIST DRAW...")
