@@ -257,7 +257,8 @@ wires, and a blank a window that holds none, which the notch takes::
 The windows over the memories hold the M5 to M7 grid and the signal wires
 that cross the memories on M5 to M7. Those of the logic came up in nearly
 every draw, and those over the memories in few. More draws would each add
-one or two windows.
+one or two windows. Run 027 continued the draws until every window that holds
+wires was checked.
 
 Not done
 --------

@@ -20,6 +20,7 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 021,route,256,,,,1,,5264.1,37358,out-view clears by broadcast (d3b01f0); one cell over at the pin face of u_out_view_0 (70.7 31.4) um
 022,route,256,193.8,0.0,3.7,0,404,,,soft blockages over the pin channels of the memory row; routed; trials with a 0.10 reserve on M4 or 0.20 on M2-M7 also routed and were not taken
 023,gds,256,176.8,0.0,5.4,0,404,5444.3,39021,first whole layout of the sweep (8849eda) with the new memory clock buffers; sign-off slack electrical routing placement size pass; own checks pass but the old 52 +/- 1 % utilization bound
-024,signoff,256,176.8,0.0,5.4,0,0,5444.3,39021,make signoff from a clean checkout of e33c70f (release 1.0); SIGNOFF PASS with 29 checks; own checks pass; figures recorded; DRC seed draws 2, 4 and 5 found three V0.M1.AUX.3 markers that the default draw missed
+024,signoff,256,176.8,0.0,5.4,0,0,5444.3,39021,"make signoff from a clean checkout of e33c70f (release 1.0); SIGNOFF PASS with 29 checks; own checks pass; figures recorded; DRC seed draws 2, 4 and 5 found three V0.M1.AUX.3 markers that the default draw missed"
 025,route,256,159.3,0.0,7.4,0,404,,,trial copy of the route stage with detailed routing from M2 on release 1.0's clock-tree database: no M1 wire and no V0 closed by M1 on four sides (3 in release 1.0); router's own figures; not taken since the route stage is frozen
 026,signoff,256,176.8,0.0,5.8,0,0,5444.3,39021,release 1.1 (3bdbbcd): metal repair of release 1.0 routes three nets again from M2; make signoff from a clean checkout gives SIGNOFF PASS with tsa and tsa-1.1 and the own checks pass; --release passes; DRC draws find no marker beyond the stock rules
+027,drc,256,,,,,0,,,26 more sign-off DRC draws on release 1.1's layout with seeds chosen by screening seeds 7 to 364; with run 026's 28 draws every one of the 306 windows holding wires checked; no marker beyond the stock rules
