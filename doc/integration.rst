@@ -18,6 +18,10 @@ the block routed again (run 026). Its cells, pins, outline, clock tree and
 supply straps are those of run 024, and its abstract is the same file. The
 clock arrivals in its hand-off constraints differ from run 024's by
 0.0001 ps, so every figure marked run 024 also holds for release 1.1.
+The sign-off's DRC deck, which checks windows of 10 um, was run on release
+1.1's GDS in 54 draws (runs 026 and 027). Together they checked every
+window that holds wires and found no marker beyond the rules that the
+kit's stock blocks break.
 
 Views
 -----
@@ -294,10 +298,3 @@ Left out or estimated
 * The hand-off constraints lose the reconvergence credit at the outputs, as
   given above.
 * The SPEF of both corners come from one set of extraction rules.
-* The block's DRC was judged by the sign-off's deck on windows of 10 um,
-  72 a draw. For release 1.1, 28 draws checked 266 of the 306 windows that
-  hold wires and found no marker beyond the rules that the kit's stock
-  blocks break. The other 40 windows came up in no draw: 36 over the
-  memories, where the M5 to M7 grid and signal wires cross them, and four
-  at edges of the logic. The run record of release 1.1 maps them. The
-  chip's full-die DRC is the first to check them.
