@@ -7,6 +7,7 @@ include tb/tb.mk
 include checks/checks.mk
 include tools/equiv.mk
 include tools/simulation.mk
+include formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/tsa.toml
 SIGNOFF_ECO_CONFIG := signoff/tsa-1.1.toml
