@@ -147,6 +147,11 @@ module tsa_tb;
   frame_view checked_frame;
   longint checked_total = 0;
 
+  // The stimulus draws on the random source at every cycle, so a run that measures a figure keeps
+  // the timing of every step before the measurement, and its frame checks until then take one step
+  // at a time.
+  bit figure_pending = 0;
+
   // loop counts of the tests
   int reset_kinds = 3;
   int access_kinds = 2;
@@ -748,6 +753,7 @@ module tsa_tb;
     int commit_pass;
     int index;
     request_commit(anchor);
+    if (!figure_pending) strobe_next = 0;
     find_commit_pass(anchor, commit_pass);
     if (commit_pass < 0) begin
       read_live_frame(frame);
@@ -766,13 +772,40 @@ module tsa_tb;
     end
   endtask
 
-  // pair register against the frame
-  task automatic check_pair(input string label, input frame_view live, input int i, input int j);
+  // pair registers of a frame check
+  task automatic read_pair_sample(input bit all_pairs, output int pairs[$], output int counts[$]);
     int target;
     int allocated;
-    read_pair(i, j, target, allocated);
-    if (live.count[i][j] != allocated)
-      fail($sformatf("%s: pair (%0d,%0d) has %0d slots in the frame, PAIR says %0d", label, i, j, live.count[i][j], allocated));
+    int sampled_input;
+    int i;
+    int j;
+    for (int p = 0; p < pair_count; p++) begin
+      if (targets.certain(p / PORTS, p % PORTS)) continue;
+      read_pair(p / PORTS, p % PORTS, target, allocated);
+      pairs.push_back(p);
+      counts.push_back(allocated);
+    end
+    if (all_pairs) begin
+      for (int p = 0; p < pair_count; p++) begin
+        read_pair(p / PORTS, p % PORTS, target, allocated);
+        pairs.push_back(p);
+        counts.push_back(allocated);
+      end
+    end else begin
+      sampled_input = rng.below(PORTS);
+      for (j = 0; j < port_count; j++) begin
+        read_pair(sampled_input, j, target, allocated);
+        pairs.push_back(sampled_input * PORTS + j);
+        counts.push_back(allocated);
+      end
+      for (int n = 0; n < port_count; n++) begin
+        i = rng.below(PORTS);
+        j = rng.below(PORTS);
+        read_pair(i, j, target, allocated);
+        pairs.push_back(i * PORTS + j);
+        counts.push_back(allocated);
+      end
+    end
   endtask
 
   // commit and full check
@@ -781,28 +814,33 @@ module tsa_tb;
     int faults;
     int target;
     int used;
-    int sampled_input;
+    int pairs[$];
+    int counts[$];
     bit oversubscribed;
     longint blocked;
     short_pairs = 0;
     live = new();
     settle(400000);
-    commit_and_read(live);
+
+    // The pair registers are read while the committed frame is read back, as the allocator is settled.
+    if (figure_pending) begin
+      commit_and_read(live);
+      read_pair_sample(all_pairs, pairs, counts);
+    end else begin
+      fork
+        commit_and_read(live);
+        read_pair_sample(all_pairs, pairs, counts);
+      join
+    end
     faults = live.tally(label);
     if (faults > 0) fail($sformatf("%s: %0d rows are not partial permutations", label, faults));
     checked_frame.copy_from(live);
     checked_total = live.input_load.sum();
 
     // pair registers
-    for (int p = 0; p < pair_count; p++) begin
-      if (!targets.certain(p / PORTS, p % PORTS)) check_pair(label, live, p / PORTS, p % PORTS);
-    end
-    if (all_pairs) begin
-      for (int p = 0; p < pair_count; p++) check_pair(label, live, p / PORTS, p % PORTS);
-    end else begin
-      sampled_input = rng.below(PORTS);
-      for (int j = 0; j < port_count; j++) check_pair(label, live, sampled_input, j);
-      for (int n = 0; n < port_count; n++) check_pair(label, live, rng.below(PORTS), rng.below(PORTS));
+    foreach (pairs[n]) begin
+      if (live.count[pairs[n] / PORTS][pairs[n] % PORTS] != counts[n])
+        fail($sformatf("%s: pair (%0d,%0d) has %0d slots in the frame, PAIR says %0d", label, pairs[n] / PORTS, pairs[n] % PORTS, live.count[pairs[n] / PORTS][pairs[n] % PORTS], counts[n]));
     end
 
     // slots against targets
@@ -930,6 +968,7 @@ module tsa_tb;
     wait_stream_idle();
     wait_settled(200000, settled_cycle);
     $display("FIGURE %s %0d", figure, settled_cycle - first_take_cycle);
+    figure_pending = 0;
     read_counter(ADDRESS_HOP_COUNT, hops);
     read_counter(ADDRESS_WALK_CYCLES, walk_cycles);
     note($sformatf("%s: %0d words settled in %0d cycles, %0d hops, %0d walk cycles", label, words.size(), settled_cycle - first_take_cycle, hops, walk_cycles));
@@ -1015,6 +1054,7 @@ module tsa_tb;
     longint active_large;
     real direct_rate;
 
+    figure_pending = 1;
     strobe_run = 1;
 
     // direct rate from an empty frame
@@ -1044,6 +1084,7 @@ module tsa_tb;
     bit allowed[PORTS][PORTS];
     int order[PORTS];
     logic [31:0] words[$];
+    figure_pending = 1;
     strobe_run = 1;
     build_load(load);
     for (int p = 0; p < pair_count; p++) lowered[p / PORTS][p % PORTS] = 0;
@@ -1074,6 +1115,7 @@ module tsa_tb;
     bit allowed[PORTS][PORTS];
     int order[PORTS];
     logic [31:0] words[$];
+    figure_pending = 1;
     strobe_run = 1;
     build_load(load);
     for (int p = 0; p < pair_count; p++) lowered[p / PORTS][p % PORTS] = 0;
@@ -2448,6 +2490,7 @@ module tsa_tb;
     int hole_ports[$];
     bit reached;
     live = new();
+    figure_pending = 1;
     strobe_run = 1;
     set_enable(1);
 
@@ -2545,6 +2588,7 @@ module tsa_tb;
       check_counters($sformatf("stress half %0d", half + 1), PORTS * permutations, 0, first_take_cycle - 1, first_take_cycle, settled_cycle);
       record_swap_phase($sformatf("stress half %0d", half + 1));
     end
+    figure_pending = 0;
     check_frame("stress", 0, short_pairs);
   endtask
 
