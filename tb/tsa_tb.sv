@@ -1415,7 +1415,7 @@ module tsa_tb;
     add_permutations(60, 0, 0, load);
     send_matrix(OP_SET, load);
     check_frame("first frame", 0, short_pairs);
-    read_live_frame(old_frame);
+    old_frame.copy_from(checked_frame);
 
     // commit with strobes running
     clear_matrix(load);
@@ -1435,7 +1435,7 @@ module tsa_tb;
     end
     if (new_frame.same_as(old_frame)) fail("commit left the live frame unchanged");
     check_frame("committed with strobes running", 0, short_pairs);
-    read_live_frame(old_frame);
+    old_frame.copy_from(checked_frame);
 
     // commit with strobes stopped, then aborted
     strobe_run = 0;
@@ -1501,7 +1501,6 @@ module tsa_tb;
     check_frame("committed with skipped slots", 0, short_pairs);
 
     // commit while allocating, and a second request that is ignored
-    read_live_frame(old_frame);
     clear_matrix(load);
     add_permutations(20, 0, 0, load);
     send_matrix(OP_ADD, load);
@@ -2245,7 +2244,7 @@ module tsa_tb;
   endtask
 
   // counters and watched pair counts, first read rotated by case
-  task automatic stop_snapshot(input int first, input int watched[$], output longint values[6]);
+  task automatic stop_snapshot(input int first, input int watched[$], output longint values[6], output longint read_from);
     int k;
     int target;
     int allocated;
@@ -2260,6 +2259,7 @@ module tsa_tb;
           values[k] = allocated;
         end
       endcase
+      if (n == 0) read_from = csr_start_cycle;
     end
   endtask
 
@@ -2267,6 +2267,7 @@ module tsa_tb;
     logic [31:0] status;
     longint held[6];
     longint later[6];
+    longint read_from;
     string names[6];
     names = '{"DIRECT_COUNT", "SWAP_COUNT", "RELEASE_COUNT", "", "", ""};
     for (int k = 0; k < 3; k++) names[3 + k] = $sformatf("the count of (%0d,%0d)", watched[k] / PORTS, watched[k] % PORTS);
@@ -2274,9 +2275,12 @@ module tsa_tb;
     busy = !status[STATUS_SETTLED];
     set_enable(0);
     core_cycles(STOP_CYCLES);
-    stop_snapshot(index, watched, held);
-    core_cycles(STOP_HOLD_CYCLES);
-    stop_snapshot(index, watched, later);
+    stop_snapshot(index, watched, held, read_from);
+
+    // Both snapshots take the same reads from an idle port, so each value is read again as many
+    // cycles after its first read as the second snapshot starts after the first.
+    while (cycle < read_from + STOP_HOLD_CYCLES) core_cycles(1);
+    stop_snapshot(index, watched, later, read_from);
     for (int k = 0; k < 6; k++) begin
       if (held[k] != later[k])
         fail($sformatf("F4 %s, stop %0d: %s went from %0d to %0d while enable was low", label, index, names[k], held[k], later[k]));
