@@ -167,7 +167,7 @@ module tsa_tb;
   int cache_delays[$] = '{40, 48, 56, 64, 80, -1};
   int open_word_first = 48;
   int open_word_last = 76;
-  int pause_first = 32;
+  int pause_first = 40;
   int pause_cases = 60;
   string pause_name[2] = '{"enable drop", "commit"};
   int turn_permutations = 8;
@@ -1839,7 +1839,14 @@ module tsa_tb;
       read_counter(ADDRESS_HOP_COUNT, count_start[2]);
       send_op(OP_ADD, i1, j1, 1);
       if (follow >= 0) send_op(OP_ADD, follow / PORTS, follow % PORTS, 1);
-      check_frame_counts($sformatf("path of %0d edges", length), live);
+      if (scenario < path_scenarios - 1) begin
+        check_frame_counts($sformatf("path of %0d edges", length), live);
+      end else begin
+        // No port holds more than a frame, so the full check also holds every pair at its target.
+        check_frame("forced swaps", 0, short_pairs);
+        live.copy_from(checked_frame);
+        void'(live.tally("forced swaps"));
+      end
       read_counter(ADDRESS_SWAP_COUNT, count_end[1]);
       read_counter(ADDRESS_HOP_COUNT, count_end[2]);
       swaps_seen = int'(count_end[1] - count_start[1]);
@@ -1852,16 +1859,12 @@ module tsa_tb;
       estimator.load_frame(live);
     end
     if (best_length <= 30) fail($sformatf("the longest forced path had only %0d edges", best_length));
-    check_frame("forced swaps", 0, short_pairs);
   endtask
 
-  task automatic review_blocked_release(int blocked_output, int released_output, bit by_register);
+  // Input 0 is full at eight slots a pair, so that a pair raised by one is blocked until a release
+  // at input 0. The cases follow each other on this load, each leaving input 0 full.
+  task automatic review_blocked_load();
     int load[PORTS][PORTS];
-    int target;
-    int allocated;
-    longint counter;
-    longint start;
-    longint settled_cycle;
     restart_core();
     set_enable(1);
     clear_matrix(load);
@@ -1869,21 +1872,33 @@ module tsa_tb;
     for (int j = 0; j < port_count; j++) load[0][j] = 8;
     send_matrix(OP_SET, load);
     settle(100000);
+  endtask
+
+  task automatic review_blocked_release(int blocked_output, int released_output, bit by_register);
+    int target;
+    int allocated;
+    int raised;
+    int lowered;
+    longint counter;
+    longint start;
+    longint settled_cycle;
+    raised = targets.current(0, blocked_output) + 1;
+    lowered = targets.current(0, released_output) - 1;
     send_op(OP_ADD, 0, blocked_output, 1);
     settle(100000);
     read_pair(0, blocked_output, target, allocated);
-    if (allocated != 8) fail($sformatf("blocked pair (0,%0d) allocated %0d at a full input", blocked_output, allocated));
+    if (allocated != raised - 1) fail($sformatf("blocked pair (0,%0d) allocated %0d of %0d at a full input", blocked_output, allocated, raised));
     read_counter(ADDRESS_BLOCKED, counter);
     if (counter != 1) fail($sformatf("BLOCKED reads %0d with one blocked pair", counter));
     start = cycle;
-    if (by_register) write_pair(0, released_output, 7);
+    if (by_register) write_pair(0, released_output, lowered);
     else send_op(OP_SUBTRACT, 0, released_output, 1);
     wait_stream_idle();
     wait_settled(20000, settled_cycle);
     read_pair(0, blocked_output, target, allocated);
-    if (allocated != 9) fail($sformatf("blocked pair (0,%0d) allocated %0d of 9 after the release at (0,%0d)", blocked_output, allocated, released_output));
+    if (allocated != raised) fail($sformatf("blocked pair (0,%0d) allocated %0d of %0d after the release at (0,%0d)", blocked_output, allocated, raised, released_output));
     read_pair(0, released_output, target, allocated);
-    if (allocated != 7) fail($sformatf("released pair (0,%0d) allocated %0d of 7", released_output, allocated));
+    if (allocated != lowered) fail($sformatf("released pair (0,%0d) allocated %0d of %0d", released_output, allocated, lowered));
     read_counter(ADDRESS_BLOCKED, counter);
     if (counter != 0) fail($sformatf("BLOCKED reads %0d after the blocked pair was served", counter));
     note($sformatf("R6: (0,%0d) served %0d cycles after the release at (0,%0d)", blocked_output, settled_cycle - start, released_output));
@@ -1954,6 +1969,7 @@ module tsa_tb;
     strobe_run = 1;
     review_open_word();
     review_forced_swaps();
+    review_blocked_load();
     review_blocked_release(1, 20, 0);
     review_blocked_release(20, 1, 0);
     review_blocked_release(3, 30, 1);
@@ -2104,9 +2120,9 @@ module tsa_tb;
     wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
   endtask
 
-  // Offsets step by eight from one that lands after the sweep until one lands inside it, then back by
-  // eight and on by one until three in a row land before it, so every offset across the two row
-  // releases is met.
+  // Offsets step by eight from one that lands after the sweep until one lands inside it, then go on by
+  // one from the offset after the last that landed after it, until three in a row land before it, so
+  // every offset across the two row releases is met.
   task automatic pause_sweeps(bit by_commit);
     longint released_before;
     int rows_done;
@@ -2130,7 +2146,7 @@ module tsa_tb;
       if (cases == 1 && rows_done != 2) fail($sformatf("Q3: the first offset already stops the sweep (%0d rows done)", rows_done));
       if (rows_done < 2 && step == 8) begin
         step = 1;
-        offset -= 8;
+        offset -= 7;
         continue;
       end
       if (step == 1 && rows_done == 1) between_rows++;
