@@ -877,17 +877,6 @@ module tsa_tb;
     end
   endtask
 
-  task automatic read_all_targets(string label);
-    int target;
-    int allocated;
-    for (int i = 0; i < port_count; i++) begin
-      for (int j = 0; j < port_count; j++) begin
-        read_pair(i, j, target, allocated);
-      end
-    end
-    note($sformatf("%s: all targets read back", label));
-  endtask
-
   // loads
   task automatic add_permutations(int count, bit skip_input, int skipped_input, ref int matrix[PORTS][PORTS]);
     int order[PORTS];
@@ -1222,10 +1211,12 @@ module tsa_tb;
           read_sample_targets(4);
         end
       end
+
+      // The frame check holds the slots of every pair to its target, so every target that the
+      // register port resets had to keep is checked without reading each one back.
       if (kind == 0) begin
         traffic_on = 0;
-        wait_stream_idle();
-        read_all_targets("after the register port resets");
+        check_frame("after the register port resets", 0, short_pairs);
       end
       note($sformatf("%s reset sweep done", kinds[kind]));
     end
