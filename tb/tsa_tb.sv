@@ -753,7 +753,13 @@ module tsa_tb;
     int commit_pass;
     int index;
     request_commit(anchor);
-    if (!figure_pending) strobe_next = 0;
+
+    // With the allocator stopped, a pass begun after the acknowledge shows the committed frame, so
+    // the next pass begins now.
+    if (!figure_pending) begin
+      anchor = strobe_pass;
+      strobe_next = 0;
+    end
     find_commit_pass(anchor, commit_pass);
     if (commit_pass < 0) begin
       read_live_frame(frame);
