@@ -2117,13 +2117,14 @@ module tsa_tb;
     wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
   endtask
 
-  // Offsets step by eight from one that lands after the sweep until one lands inside it, then go on by
-  // one from the offset after the last that landed after it, until three in a row land before it, so
-  // every offset across the two row releases is met.
+  // Offsets step by eight from one that lands after the sweep until one lands inside it, then go down
+  // by one from there until one lands after it, and up by one until three in a row land before it,
+  // so every offset across the two row releases is met.
   task automatic pause_sweeps(bit by_commit);
     longint released_before;
     int rows_done;
     int offset;
+    int first_inside;
     int step;
     int cases;
     int early_run;
@@ -2132,6 +2133,7 @@ module tsa_tb;
     int allocated;
     read_counter(ADDRESS_RELEASE_COUNT, released_before);
     offset = pause_first;
+    first_inside = -1;
     step = 8;
     cases = 0;
     early_run = 0;
@@ -2141,13 +2143,15 @@ module tsa_tb;
       released_before += 4;
       cases++;
       if (cases == 1 && rows_done != 2) fail($sformatf("Q3: the first offset already stops the sweep (%0d rows done)", rows_done));
-      if (rows_done < 2 && step == 8) begin
+      if (rows_done == 1) between_rows++;
+      if (step == 8 && rows_done < 2) begin
+        first_inside = offset;
+        step = -1;
+      end else if (step == -1 && rows_done == 2) begin
+        offset = first_inside;
         step = 1;
-        offset -= 7;
-        continue;
       end
-      if (step == 1 && rows_done == 1) between_rows++;
-      early_run = (step == 1 && rows_done == 0) ? early_run + 1 : 0;
+      if (step == 1) early_run = (rows_done == 0) ? early_run + 1 : 0;
       offset += step;
     end
     if (early_run < 3) fail($sformatf("Q3: no %s landed before the sweep within %0d cases", pause_name[by_commit], cases));
