@@ -1999,6 +1999,10 @@ module tsa_tb;
     settle(100000);
     raised = 0;
     foreach (cache_delays[n]) begin
+      if (n > 0) begin
+        send_op(OP_SUBTRACT, 5, 20, 4);
+        settle(20000);
+      end
       raised += 8;
       send_op(OP_ADD, 5, 3, 8);
       wait_stream_idle();
@@ -2017,12 +2021,18 @@ module tsa_tb;
       if (allocated != raised) fail($sformatf("Q1 delay %0d: (5,3) has %0d of %0d after (5,20) gave up four slots", cache_delays[n], allocated, raised));
       read_counter(ADDRESS_BLOCKED, blocked);
       if (blocked != 0) fail($sformatf("Q1 delay %0d: BLOCKED reads %0d", cache_delays[n], blocked));
-      check_frame_counts($sformatf("Q1 delay %0d", cache_delays[n]), live);
+
+      // No port holds more than a frame, so the full check of the last case also holds every pair at
+      // its target.
+      if (n < cache_delays.size() - 1) begin
+        check_frame_counts($sformatf("Q1 delay %0d", cache_delays[n]), live);
+      end else begin
+        check_frame("Q1 busy caches", 0, short_pairs);
+        live.copy_from(checked_frame);
+        void'(live.tally("Q1 busy caches"));
+      end
       if (live.input_load[5] != FRAME) fail($sformatf("Q1 delay %0d: input 5 has %0d slots, not a full frame", cache_delays[n], live.input_load[5]));
-      send_op(OP_SUBTRACT, 5, 20, 4);
-      settle(20000);
     end
-    check_frame("Q1 busy caches", 0, short_pairs);
     check_identity("Q1 busy caches", 0);
   endtask
 
