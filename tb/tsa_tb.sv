@@ -1858,16 +1858,10 @@ module tsa_tb;
     if (best_length <= 30) fail($sformatf("the longest forced path had only %0d edges", best_length));
   endtask
 
-  // Input 0 is full at eight slots a pair, so that a pair raised by one is blocked until a release
-  // at input 0. The cases follow each other on this load, each leaving input 0 full.
+  // Input 0 is filled at eight slots a pair on the load that R1 leaves, so that a pair raised by one
+  // is blocked until a release at input 0. The cases follow each other, each leaving input 0 full.
   task automatic review_blocked_load();
-    int load[PORTS][PORTS];
-    restart_core();
-    set_enable(1);
-    clear_matrix(load);
-    add_permutations(20, 1, 0, load);
-    for (int j = 0; j < port_count; j++) load[0][j] = 8;
-    send_matrix(OP_SET, load);
+    for (int j = 0; j < port_count; j++) send_op(OP_SET, 0, j, 8);
     settle(100000);
   endtask
 
@@ -1965,11 +1959,11 @@ module tsa_tb;
   task automatic test_review();
     strobe_run = 1;
     review_open_word();
-    review_forced_swaps();
     review_blocked_load();
     review_blocked_release(1, 20, 0);
     review_blocked_release(20, 1, 0);
     review_blocked_release(3, 30, 1);
+    review_forced_swaps();
     review_register_port_reset();
     review_core_reset_in_read();
   endtask
