@@ -2300,7 +2300,7 @@ module tsa_tb;
 
     // Both snapshots take the same reads from an idle port, so each value is read again as many
     // cycles after its first read as the second snapshot starts after the first.
-    while (cycle < read_from + STOP_HOLD_CYCLES) core_cycles(1);
+    while (cycle <= read_from + STOP_HOLD_CYCLES) core_cycles(1);
     stop_snapshot(index, watched, later, read_from);
     for (int k = 0; k < 6; k++) begin
       if (held[k] != later[k])
