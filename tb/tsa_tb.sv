@@ -1497,6 +1497,11 @@ module tsa_tb;
     if (old_frame.rows[7] == new_frame.rows[7] || old_frame.rows[255] == new_frame.rows[255]) note("a skipped slot's row did not change in this frame");
     check_frame("committed with skipped slots", 0, short_pairs);
 
+    // the check commits the same frame again, so the rows of the skipped slots are compared here
+    for (int s = 0; s < slot_count; s++) begin
+      if (new_frame.rows[s] != checked_frame.rows[s]) fail($sformatf("slot %0d of the commit with skipped slots differs from the frame under construction", s));
+    end
+
     // commit while allocating, and a second request that is ignored
     clear_matrix(load);
     add_permutations(20, 0, 0, load);
