@@ -174,6 +174,7 @@ module tsa_tb;
   int stop_raise_permutations = 15;
   int stop_swap_gaps[$] = '{300, 700, 700, 700, 700, 700, 700, 700};
   int stop_sweep_gaps[$] = '{200, 400, 400, 400, 400, 400, 400, 400};
+  int withdraw_offsets[$] = '{14, 15, 16, 17, 18, 19, 20, 21};
 
   // swap counters of the parts of a run
   longint phase_swaps[$];
@@ -1252,6 +1253,32 @@ module tsa_tb;
     check_counters("diagonal release", 0, PORTS * 130, first_take_cycle - 1, first_take_cycle, settled_cycle);
   endtask
 
+  // The raise of (1,2) is taken back at offsets that span the cycles in which the scanner takes the
+  // pair up, so its busy rows are fetched and no slot is assigned. A last raise of (1,2) at the
+  // nearly full input 1 must still find the input's busy slots.
+  task automatic release_withdrawn_raise();
+    frame_view live;
+    longint settled_cycle;
+    live = new();
+    restart_core();
+    set_enable(1);
+    send_op(OP_SET, 1, 1, FRAME - 1);
+    settle(20000);
+    foreach (withdraw_offsets[n]) begin
+      send_op(OP_ADD, 0, 0, 1);
+      send_op(OP_ADD, 1, 2, 1);
+      wait_stream_idle();
+      core_cycles(withdraw_offsets[n]);
+      send_op(OP_SUBTRACT, 1, 2, 1);
+      wait_stream_idle();
+      wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+    end
+    send_op(OP_ADD, 0, 0, 1);
+    send_op(OP_ADD, 1, 2, 1);
+    check_frame_counts("withdrawn raise", live);
+    note($sformatf("withdrawn raise: %0d raises taken back, frame checked", withdraw_offsets.size()));
+  endtask
+
   // release
   task automatic test_release();
     int load[PORTS][PORTS];
@@ -1317,6 +1344,9 @@ module tsa_tb;
     add_permutations(20, 0, 0, load);
     send_matrix(OP_ADD, load);
     check_frame("refilled", 0, short_pairs);
+
+    // cases of the busy-row caches and the sweep's handover
+    release_withdrawn_raise();
   endtask
 
   // commit
