@@ -1279,6 +1279,33 @@ module tsa_tb;
     note($sformatf("withdrawn raise: %0d raises taken back, frame checked", withdraw_offsets.size()));
   endtask
 
+  // The raise that fills input 5 leaves (5,2) short at a full input, and every BLOCKED read from the
+  // raise until the allocator settles may count that one pair at most once.
+  task automatic release_full_input_blocked();
+    logic [31:0] status;
+    longint blocked;
+    longint start;
+    restart_core();
+    set_enable(1);
+    send_op(OP_SET, 5, 0, FRAME - 2);
+    settle(20000);
+    send_op(OP_ADD, 5, 1, 2);
+    send_op(OP_ADD, 5, 2, 1);
+    wait_stream_idle();
+    start = cycle;
+    status = '0;
+    while (!status[STATUS_SETTLED] && cycle - start < CLEAN_ROUND_LIMIT) begin
+      repeat (4) begin
+        read_counter(ADDRESS_BLOCKED, blocked);
+        if (blocked > 1) fail($sformatf("full input: BLOCKED reads %0d with one short pair", blocked));
+      end
+      read_status(status);
+    end
+    if (!status[STATUS_SETTLED]) fail($sformatf("full input: not settled %0d cycles after the raise", cycle - start));
+    if (blocked != 1) fail($sformatf("full input: BLOCKED reads %0d once settled", blocked));
+    note($sformatf("full input: BLOCKED read to 1 until settled, %0d cycles after the raise", cycle - start));
+  endtask
+
   // release
   task automatic test_release();
     int load[PORTS][PORTS];
@@ -1347,6 +1374,7 @@ module tsa_tb;
 
     // cases of the busy-row caches and the sweep's handover
     release_withdrawn_raise();
+    release_full_input_blocked();
   endtask
 
   // commit
