@@ -175,6 +175,7 @@ module tsa_tb;
   int stop_swap_gaps[$] = '{300, 700, 700, 700, 700, 700, 700, 700};
   int stop_sweep_gaps[$] = '{200, 400, 400, 400, 400, 400, 400, 400};
   int withdraw_offsets[$] = '{14, 15, 16, 17, 18, 19, 20, 21};
+  int handover_delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
 
   // swap counters of the parts of a run
   longint phase_swaps[$];
@@ -1306,6 +1307,33 @@ module tsa_tb;
     note($sformatf("full input: BLOCKED read to 1 until settled, %0d cycles after the raise", cycle - start));
   endtask
 
+  // While the sweep looks for a slot of (5,20), which is over its target, the pair is raised back
+  // and two cycles later (0,16) of word 1 is lowered and (0,17) raised. The count of (0,16) must
+  // come down with its released slot, so the frame ends consistent.
+  task automatic release_handover();
+    frame_view live;
+    longint settled_cycle;
+    live = new();
+    restart_core();
+    set_enable(1);
+    send_op(OP_SET, 0, 16, FRAME / 2);
+    send_op(OP_SET, 5, 20, 4);
+    settle(20000);
+    foreach (handover_delays[n]) begin
+      send_op(OP_SUBTRACT, 5, 20, 1);
+      wait_stream_idle();
+      core_cycles(handover_delays[n]);
+      send_op(OP_ADD, 5, 20, 1);
+      wait_stream_idle();
+      send_op(OP_SUBTRACT, 0, 16, 1);
+      send_op(OP_ADD, 0, 17, 1);
+      wait_stream_idle();
+      wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+    end
+    check_frame_counts("handover", live);
+    note($sformatf("handover: %0d delays, frame checked", handover_delays.size()));
+  endtask
+
   // release
   task automatic test_release();
     int load[PORTS][PORTS];
@@ -1375,6 +1403,7 @@ module tsa_tb;
     // cases of the busy-row caches and the sweep's handover
     release_withdrawn_raise();
     release_full_input_blocked();
+    release_handover();
   endtask
 
   // commit
