@@ -179,6 +179,8 @@ module tsa_tb;
   int stop_raise_permutations = 15;
   int stop_swap_gaps[$] = '{300, 700, 700, 700, 700, 700, 700, 700};
   int stop_sweep_gaps[$] = '{200, 400, 400, 400, 400, 400, 400, 400};
+  int withdraw_offsets[$] = '{14, 15, 16, 17, 18, 19, 20, 21};
+  int handover_delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
 
   // swap counters of the parts of a run
   longint phase_swaps[$];
@@ -1291,6 +1293,86 @@ module tsa_tb;
     check_counters("diagonal release", 0, PORTS * 130, first_take_cycle - 1, first_take_cycle, settled_cycle);
   endtask
 
+  // The raise of (1,2) is taken back at offsets that span the cycles in which the scanner takes the
+  // pair up, so its busy rows are fetched and no slot is assigned. A last raise of (1,2) at the
+  // nearly full input 1 must still find the input's busy slots.
+  task automatic release_withdrawn_raise();
+    frame_view live;
+    longint settled_cycle;
+    live = new();
+    restart_core();
+    set_enable(1);
+    send_op(OP_SET, 1, 1, FRAME - 1);
+    settle(20000);
+    foreach (withdraw_offsets[n]) begin
+      send_op(OP_ADD, 0, 0, 1);
+      send_op(OP_ADD, 1, 2, 1);
+      wait_stream_idle();
+      core_cycles(withdraw_offsets[n]);
+      send_op(OP_SUBTRACT, 1, 2, 1);
+      wait_stream_idle();
+      wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+    end
+    send_op(OP_ADD, 0, 0, 1);
+    send_op(OP_ADD, 1, 2, 1);
+    check_frame_counts("withdrawn raise", live);
+    note($sformatf("withdrawn raise: %0d raises taken back, frame checked", withdraw_offsets.size()));
+  endtask
+
+  // The raise that fills input 5 leaves (5,2) short at a full input, and every BLOCKED read from the
+  // raise until the allocator settles may count that one pair at most once.
+  task automatic release_full_input_blocked();
+    logic [31:0] status;
+    longint blocked;
+    longint start;
+    restart_core();
+    set_enable(1);
+    send_op(OP_SET, 5, 0, FRAME - 2);
+    settle(20000);
+    send_op(OP_ADD, 5, 1, 2);
+    send_op(OP_ADD, 5, 2, 1);
+    wait_stream_idle();
+    start = cycle;
+    status = '0;
+    while (!status[STATUS_SETTLED] && cycle - start < CLEAN_ROUND_LIMIT) begin
+      repeat (4) begin
+        read_counter(ADDRESS_BLOCKED, blocked);
+        if (blocked > 1) fail($sformatf("full input: BLOCKED reads %0d with one short pair", blocked));
+      end
+      read_status(status);
+    end
+    if (!status[STATUS_SETTLED]) fail($sformatf("full input: not settled %0d cycles after the raise", cycle - start));
+    if (blocked != 1) fail($sformatf("full input: BLOCKED reads %0d once settled", blocked));
+    note($sformatf("full input: BLOCKED read to 1 until settled, %0d cycles after the raise", cycle - start));
+  endtask
+
+  // While the sweep looks for a slot of (5,20), which is over its target, the pair is raised back
+  // and two cycles later (0,16) of word 1 is lowered and (0,17) raised. The count of (0,16) must
+  // come down with its released slot, so the frame ends consistent.
+  task automatic release_handover();
+    frame_view live;
+    longint settled_cycle;
+    live = new();
+    restart_core();
+    set_enable(1);
+    send_op(OP_SET, 0, 16, FRAME / 2);
+    send_op(OP_SET, 5, 20, 4);
+    settle(20000);
+    foreach (handover_delays[n]) begin
+      send_op(OP_SUBTRACT, 5, 20, 1);
+      wait_stream_idle();
+      core_cycles(handover_delays[n]);
+      send_op(OP_ADD, 5, 20, 1);
+      wait_stream_idle();
+      send_op(OP_SUBTRACT, 0, 16, 1);
+      send_op(OP_ADD, 0, 17, 1);
+      wait_stream_idle();
+      wait_settled(SWEEP_SETTLE_LIMIT, settled_cycle);
+    end
+    check_frame_counts("handover", live);
+    note($sformatf("handover: %0d delays, frame checked", handover_delays.size()));
+  endtask
+
   // release
   task automatic test_release();
     int load[PORTS][PORTS];
@@ -1356,6 +1438,11 @@ module tsa_tb;
     add_permutations(20, 0, 0, load);
     send_matrix(OP_ADD, load);
     check_frame("refilled", 0, short_pairs);
+
+    // cases of the busy-row caches and the sweep's handover
+    release_withdrawn_raise();
+    release_full_input_blocked();
+    release_handover();
   endtask
 
   // commit
