@@ -1226,6 +1226,30 @@ module tsa_tb;
     for (int i = 1; i < port_count; i++) send_op(OP_SUBTRACT, i, 24, 9);
     for (int i = 1; i < port_count; i++) write_pair(i, 3, targets.current(i, 3) > 9 ? targets.current(i, 3) - 9 : 0);
     check_frame("relieved", 0, short_pairs);
+    full_output_halves();
+  endtask
+
+  // Outputs 0 to 7 and 24 to 31 are filled, so that each pair index of a word has a full output in one
+  // half and room in the other. Each full output takes 255 slots from a lone pair and one from an input
+  // that has room, so the fill is all direct. Inputs 16 to 31 then ask for both outputs of one index,
+  // and only the pairs to full outputs may stay short.
+  task automatic full_output_halves();
+    int full_output;
+    int short_pairs;
+    restart_core();
+    set_enable(1);
+    for (int k = 0; k < 16; k++) begin
+      full_output = (k < 8) ? k : k + 16;
+      send_op(OP_SET, k, full_output, FRAME - 1);
+      send_op(OP_SET, 16 + (k + 1) % 16, full_output, 1);
+    end
+    settle(100000);
+    for (int k = 0; k < 16; k++) begin
+      send_op(OP_SET, 16 + k, k, 2);
+      send_op(OP_SET, 16 + k, 16 + k, 2);
+    end
+    check_frame("full output halves", 0, short_pairs);
+    if (short_pairs != 16) fail($sformatf("full output halves: %0d short pairs, 16 lead to full outputs", short_pairs));
   endtask
 
   // A lone pair on its input and output is its own only release candidate, so a diagonal of them is
