@@ -114,7 +114,6 @@ module check (
 
   // register port side, as tsa_csr and tsa_csr_cdc drive it
   logic reset_before;
-  logic wdata_valid;
   logic [7:0] wdata_before;
   logic outstanding;
   logic accepted_before;
