@@ -332,3 +332,6 @@ In scan mode (``scan_mode`` high) the reset synchronisers are bypassed, so
 at 10 ns on both clocks with ``scan_en`` high. There are 16 chains from
 ``scan_in[k]`` to ``scan_out[k]``; chain 15 holds the ``csr_clk`` domain. The
 scan flops have only an inverted output, so a chain may invert its data.
+Shifting leaves every flop of the core undefined, so a core reset must
+follow scan mode before functional operation. Its init sweep then clears
+every memory, so nothing is kept through scan mode.

@@ -498,9 +498,13 @@ run                    contents
 ``mixed``              mixed update
 ``resets``             each reset in every register-port cycle of a read and
                        of a write, under stream traffic
-``oversub``            oversubscribed inputs and outputs, then relieved
+``oversub``            oversubscribed inputs and outputs, then relieved,
+                       full outputs in one half of the pair words with room
+                       in the other
 ``release``            counters past 4,096, targets lowered by every kind of
-                       write, refill
+                       write, refill, raises taken back while the scanner
+                       takes the pair up, the raise that fills an input, a
+                       pair raised back while the sweep looks for its slot
 ``commit``             commits with strobes running, stopped and skipped,
                        aborts, a commit during allocation
 ``backpressure``       saturation, register map, stream gaps against
@@ -669,5 +673,9 @@ into the design, for what no port shows.
   It is cleared when a word is loaded and read only while a word is
   scanned, so no port shows what it holds in between.
 
-The blocked-mask observer is the only check of that mask's content while a
-word closes, so a mutant of it survives the sign-off's runs.
+Where no port shows a change of the design, a proof can show that it
+changes no output. ``make formal`` runs each proof under ``formal/``, which
+holds a unit with one change against the unit as written and requires
+every output to be equal in every cycle after reset, under the interface's
+rules and the assumptions named in the proof. One of them shows that a
+change of the blocked mask while a word closes reaches no output.
