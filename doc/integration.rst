@@ -23,6 +23,9 @@ The sign-off's DRC deck, which checks windows of 10 um, was run on release
 window that holds wires and found no marker beyond the rules that the
 kit's stock blocks break.
 
+Release 1.2 changes only the testbench, the proofs and the documents, so
+every view of release 1.1 is also that of release 1.2.
+
 Views
 -----
 
@@ -257,7 +260,9 @@ For shift, ``scan_mode`` is held high throughout test and ``scan_en`` high
 while the chains shift, and both clocks run at 10 ns. ``scan_mode`` bypasses
 the reset synchronisers, so that ``rst_n`` and ``csr_rst_n`` act directly,
 and holds the memories' chip enables low. In functional operation
-``scan_mode`` and ``scan_en`` must be held at 0.
+``scan_mode`` and ``scan_en`` must be held at 0. A core reset must follow scan mode before
+functional operation, since shifting leaves every flop undefined. The
+init sweep of that reset clears every memory.
 
 Timing models
 -------------

@@ -25,6 +25,9 @@ by a repair stage on its final database. The RTL, the constraints and the
 flow of release 1.0 stay as they are, so that release 1.0 is still built
 exactly and the repair applies to it.
 
+Release 1.2 changes only the testbench, the proofs of ``formal/`` and the
+documents.
+
 Level and parameters
 --------------------
 

@@ -24,3 +24,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 025,route,256,159.3,0.0,7.4,0,404,,,trial copy of the route stage with detailed routing from M2 on release 1.0's clock-tree database: no M1 wire and no V0 closed by M1 on four sides (3 in release 1.0); router's own figures; not taken since the route stage is frozen
 026,signoff,256,176.8,0.0,5.8,0,0,5444.3,39021,release 1.1 (3bdbbcd): metal repair of release 1.0 routes three nets again from M2; make signoff from a clean checkout gives SIGNOFF PASS with tsa and tsa-1.1 and the own checks pass; --release passes; DRC draws find no marker beyond the stock rules
 027,drc,256,,,,,0,,,26 more sign-off DRC draws on release 1.1's layout with seeds chosen by screening seeds 7 to 364; with run 026's 28 draws every one of the 306 windows holding wires checked; no marker beyond the stock rules
+028,signoff,256,176.8,0.0,5.8,0,0,5444.3,39021,"release 1.2 (58eb721): testbench, proofs and documents only; survivors of three mutant draws caught by new cases (4), proved by make formal (6) or listed open (5); bench 1,067 -> 933 us simulated, 30.8 s alone; make signoff from a clean checkout gives SIGNOFF PASS with tsa and tsa-1.1, own checks pass, routed DEFs identical to run 026; --release passes"

@@ -14,7 +14,7 @@ tsa,exceptions,16
 tsa,hold_slack_ns,0.005365
 tsa,max_delays_ns,6.176
 tsa,period_ns,1.176
-tsa,power_mw,61.2805
+tsa,power_mw,61.2948
 tsa,setup_slack_ns,0.176777
 tsa,synth_cells,34570
 tsa,timed_endpoints,26200
@@ -34,7 +34,7 @@ tsa-1.1,exceptions,16
 tsa-1.1,hold_slack_ns,0.005793
 tsa-1.1,max_delays_ns,6.176
 tsa-1.1,period_ns,1.176
-tsa-1.1,power_mw,61.2805
+tsa-1.1,power_mw,61.2948
 tsa-1.1,setup_slack_ns,0.176778
 tsa-1.1,synth_cells,34570
 tsa-1.1,timed_endpoints,26200
