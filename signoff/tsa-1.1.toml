@@ -3,6 +3,14 @@ name = "tsa-1.1"
 design = "design.json"
 patience = 3
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/eco/7_final.def"

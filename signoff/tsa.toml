@@ -2,6 +2,14 @@ include = ["signoff/tsa.limits.toml", "signoff/tsa.common.toml"]
 design = "design.json"
 patience = 3
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
