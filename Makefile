@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/grade.mk
 include eco/eco.mk
 include tb/tb.mk
 include checks/checks.mk
@@ -11,11 +12,13 @@ include formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/tsa.toml
 SIGNOFF_ECO_CONFIG := signoff/tsa-1.1.toml
+SIGNOFF_GRADE_CONFIG := signoff/tsa-1ghz.toml
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
-CI_STEPS := ci-function ci-eco-config check_floorplan equiv ci-early
+CI_STEPS := ci-function ci-eco-config ci-grade-function check_floorplan equiv ci-early
 
-.PHONY: ci ci-function ci-eco-config ci-early signoff signoff-run signoff-eco-run eco-own-checks handoff clean
+.PHONY: ci ci-function ci-eco-config ci-grade-function ci-early signoff signoff-run signoff-eco-run signoff-grade-run \
+	eco-own-checks grade-own-checks grade-handoff handoff clean
 
 # landing checks, each run even after a failure
 ci:
@@ -33,11 +36,19 @@ ci-function:
 ci-eco-config:
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock --out $(CI_OUT)/eco-lock
 
+# the 1 GHz grade's configuration, and the bench at its clock
+ci-grade-function:
+	signoff run $(SIGNOFF_GRADE_CONFIG) --only lock,design,bench -j 8 --out $(CI_OUT)/grade-function
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_3_place.def --out $(CI_OUT)/early
 
 # views for the chip's integration, those of release 1.1 from the repaired layout
 handoff: eco-handoff
+
+# views of the 1 GHz grade
+grade-handoff:
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) gds views compare_views image
 
 # full rebuild and sign-off of release 1.0 and of its repair
 signoff-run: gds views
@@ -46,15 +57,20 @@ signoff-run: gds views
 signoff-eco-run: eco-gds eco-views
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa-1.1
 
+signoff-grade-run: gds grade-gds grade-views
+	signoff run $(SIGNOFF_GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa-1ghz
+
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks FINAL_DEF=$(ECO_OUT)/7_final.def FINAL_GDS=$(ECO_OUT)/7_final.gds \
-	SCAN_NETLIST=$(ECO_OUT)/7_final.v CHECKS_OUT=$(BUILD)/checks-1.1
+	FINAL_LEF=$(ECO_OUT)/7_final.lef SCAN_NETLIST=$(ECO_OUT)/7_final.v CHECKS_OUT=$(BUILD)/checks-1.1
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-grade-run || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 clean:

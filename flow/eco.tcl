@@ -56,7 +56,8 @@ foreach marker $markers {
   puts "eco: $marker"
 }
 if {[llength $markers]} {
-  detailed_route -output_drc $::env(REPORT_PREFIX)_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -output_drc $::env(REPORT_PREFIX)_drc.rpt -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) \
+    -top_routing_layer M7 \
     -or_seed $::env(ECO_SEED)
   set markers [router_markers $::env(REPORT_PREFIX)_after.rpt]
   puts "eco: [llength $markers] markers after routing again, and $outside_markers against the outside of the die"

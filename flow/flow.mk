@@ -18,6 +18,10 @@ CTS_MAX_SLEW ?= 70
 SETUP_MARGIN ?= 15
 HOLD_MARGIN ?= 8
 ECO_SEED ?= 1
+ROUTE_BOTTOM_LAYER ?= M1
+ECO_INPUT ?= $(FLOW_OUT)/5_2_route.odb
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 3
 LAYOUT_PYTHON ?= python3
 
 export FLOW_HOME DESIGN THREADS KIT_DIR SDC_FILE SHIFT_SDC
@@ -27,7 +31,7 @@ STAMPS := $(FLOW_OUT)/stamps
 LOGS := $(FLOW_OUT)/logs
 REPORTS := $(FLOW_OUT)/reports
 
-.PHONY: setup synth floorplan pdn place check_floorplan cts route eco finish gds image views flow_clean FORCE
+.PHONY: setup synth floorplan pdn place check_floorplan cts groute route timing-eco eco finish gds image views flow_clean FORCE
 
 # content of an input, rewritten only when the content changes
 $(STAMPS)/%.sum: % FORCE
@@ -49,7 +53,8 @@ endef
 $(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNCHRONISERS)))
 $(eval $(call stage_settings,floorplan,$(DIE_HEIGHT) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
 $(eval $(call stage_settings,place,$(PLACE_DENSITY)))
-$(eval $(call stage_settings,cts,$(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call stage_settings,timing-eco,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
+$(eval $(call stage_settings,cts,$(strip $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(filter-out M1,$(ROUTE_BOTTOM_LAYER)))))
 
 KIT_FILES := $(KIT_DIR)/tech_m7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/tracks.tcl $(KIT_DIR)/routing_layers.tcl
 KIT_INPUTS := $(call sums,flow/kit.tcl $(KIT_FILES))
@@ -145,19 +150,42 @@ $(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl flow
 # global routing, repair on its wires, fill and detailed routing
 route: $(FLOW_OUT)/5_2_route.odb
 
-$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/rcx_m7.rules &: $(call sums,$(FLOW_OUT)/5_1_cts.odb flow/route.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
+$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/rcx_m7.rules &: $(call sums,$(FLOW_OUT)/5_1_cts.odb flow/route.tcl flow/path_classes.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/route
 	INPUT_ODB=$(FLOW_OUT)/5_1_cts.odb REPORT_PREFIX=$(REPORTS)/route/5_2_route RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
 	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \
+	ROUTE_BOTTOM_LAYER=$(ROUTE_BOTTOM_LAYER) ROUTE_STOP=none \
 	RESULT_ODB=$(FLOW_OUT)/5_2_route.odb RESULT_DEF=$(FLOW_OUT)/5_2_route.def RESULT_NETLIST=$(FLOW_OUT)/5_2_route.v \
 	$(PNR_RUN) flow/route.tcl > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+
+# global routing and its repair alone, for a trial judged before detailed routing
+groute: $(FLOW_OUT)/5_2_global.odb
+
+$(FLOW_OUT)/5_2_global.odb: $(call sums,$(FLOW_OUT)/5_1_cts.odb flow/route.tcl flow/path_classes.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/route
+	INPUT_ODB=$(FLOW_OUT)/5_1_cts.odb REPORT_PREFIX=$(REPORTS)/route/5_2_global RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" \
+	ROUTE_BOTTOM_LAYER=$(ROUTE_BOTTOM_LAYER) ROUTE_STOP=global RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) \
+	$(PNR_RUN) flow/route.tcl > $(LOGS)/5_2_global.log 2>&1 || (tail -20 $(LOGS)/5_2_global.log; exit 1)
+
+# setup and hold repair on the extracted wires of the routed design
+timing-eco: $(FLOW_OUT)/5_2_timing.odb
+
+$(FLOW_OUT)/5_2_timing.odb: $(call sums,$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/rcx_m7.rules flow/timing_eco.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(STAMPS)/timing-eco.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS) $(REPORTS)/route
+	INPUT_ODB=$(FLOW_OUT)/5_2_route.odb REPORT_PREFIX=$(REPORTS)/route/5_2_timing RCX_RULES=$(FLOW_OUT)/rcx_m7.rules \
+	EXTRACT_OPTIONS="$(EXTRACT_OPTIONS)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ROUTE_BOTTOM_LAYER=$(ROUTE_BOTTOM_LAYER) RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
+	$(PNR_RUN) flow/timing_eco.tcl > $(LOGS)/5_2_timing.log 2>&1 || (tail -20 $(LOGS)/5_2_timing.log; exit 1)
+	@grep '^eco:' $(LOGS)/5_2_timing.log
 
 # routing again where router markers remain
 eco: $(FLOW_OUT)/5_3_eco.odb
 
-$(FLOW_OUT)/5_3_eco.odb: $(call sums,$(FLOW_OUT)/5_2_route.odb flow/eco.tcl) $(KIT_INPUTS)
+$(FLOW_OUT)/5_3_eco.odb: $(call sums,$(ECO_INPUT) flow/eco.tcl) $(STAMPS)/cts.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/route
-	INPUT_ODB=$(FLOW_OUT)/5_2_route.odb REPORT_PREFIX=$(REPORTS)/route/5_3_eco ECO_SEED=$(ECO_SEED) \
+	INPUT_ODB=$(ECO_INPUT) REPORT_PREFIX=$(REPORTS)/route/5_3_eco ECO_SEED=$(ECO_SEED) \
+	ROUTE_BOTTOM_LAYER=$(ROUTE_BOTTOM_LAYER) \
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 

@@ -91,6 +91,15 @@ puts "route: timing on the global routes"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+set ::env(PATH_REPORT) $::env(REPORT_PREFIX)_classes.rpt
+source $::env(FLOW_DIR)/path_classes.tcl
+
+# A trial stops here, to be judged before detailed routing.
+if {$::env(ROUTE_STOP) eq "global"} {
+  write_db $::env(RESULT_ODB)
+  write_def $::env(RESULT_DEF)
+  exit
+}
 
 # fill
 # Every gap in the rows is filled ahead of detailed routing, decaps first, so that every n-well reaches a tap and the
@@ -100,8 +109,10 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 check_placement -verbose
 
-# detailed routing on M1 to M7
-detailed_route -output_drc $::env(REPORT_PREFIX)_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# detailed routing up to M7
+# Release 1.0 routes from M1. A new layout starts at M2, so that no signal wire runs across a pin's bar on M1.
+detailed_route -output_drc $::env(REPORT_PREFIX)_drc.rpt -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) \
+  -top_routing_layer M7
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(RESULT_ODB)
