@@ -8,6 +8,7 @@ PYTHON_EXE ?= python3
 FLOORPLAN_DEF ?= $(FLOW_OUT)/2_2_scan.def
 FINAL_DEF ?= $(FLOW_OUT)/6_final.def
 FINAL_GDS ?= $(FLOW_OUT)/6_final.gds
+FINAL_LEF ?= $(FLOW_OUT)/6_final.lef
 # The scan shift takes the final netlist once routing has written it, and the placed one before.
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.v) $(FLOW_OUT)/4_3_place.v)
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.tsv
@@ -25,9 +26,10 @@ GRID_TRACK_LIMIT := 25
 CLOCK_SKEW_LIMIT := 40
 CLOCK_MEMORY_OFFSET := -100:0
 
-OWN_CHECK_NAMES := scan_shift xprop utilization slvt_share grid_tracks upper_layers clock_trees_func clock_trees_shift
+OWN_CHECK_NAMES := scan_shift xprop utilization slvt_share grid_tracks upper_layers clock_trees_func clock_trees_shift \
+	abstract_match
 OWN_CHECK_TARGETS := check-scan-shift check-xprop check-utilization check-slvt check-grid-tracks check-upper-layers \
-	check-clock-trees-func check-clock-trees-shift
+	check-clock-trees-func check-clock-trees-shift check-abstract
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS) check-clock-trees
 
@@ -98,12 +100,16 @@ check-grid-tracks:
 check-upper-layers:
 	$(call run_check,upper_layers,FLOW_HOME=$(FLOW_HOME) FINAL_GDS=$(FINAL_GDS) $(PYTHON_EXE) checks/layers.py)
 
+# pins, layers and outline of the built abstract against the committed one, which the chip's floorplan uses
+check-abstract:
+	$(call run_check,abstract_match,python3 checks/abstract_match.py $(FINAL_LEF) views/$(DESIGN).lef)
+
 # insertion and skew at the flops and memory clock offsets in each mode
 check-clock-trees: check-clock-trees-func check-clock-trees-shift
 
 check-clock-trees-func check-clock-trees-shift: check-clock-trees-%:
 	$(call run_check,clock_trees_$*,$(LAYOUT_CHECK_ENV) FINAL_DEF=$(FINAL_DEF) CLOCK_MODE=$* \
-	CLOCK_SDC=constraints/$*.sdc CLOCK_RULES=$(CLOCK_RULES) CLOCK_SPEF=$(CLOCK_SPEF) \
+	CLOCK_SDC=$(dir $(SDC_FILE))$*.sdc CLOCK_RULES=$(CLOCK_RULES) CLOCK_SPEF=$(CLOCK_SPEF) \
 	CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MEMORY_OFFSET=$(CLOCK_MEMORY_OFFSET) \
 	$(OWN_CHECK_RUN) checks/clock_trees.tcl)
 
