@@ -10,6 +10,10 @@ a testbench from. The internal organisation is in the specification.
 ``$clog2(FRAME)``. The default is 256. Inputs and outputs of the switch are
 numbered 0 to 31, and a pair (i, j) is input i to output j.
 
+The block is built in two speed grades, with ``clk`` at 850 MHz and at
+1 GHz. Both have the same ports and function. Where a time depends on the
+grade, both values are given.
+
 Ports
 -----
 
@@ -19,7 +23,7 @@ named in the table. Inputs are sampled at the rising edge.
 ===================  =====  ==========  ==========================================
 port                 dir    clock       function
 ===================  =====  ==========  ==========================================
-``clk``              in     ..          core clock, 850 MHz
+``clk``              in     ..          core clock, 850 MHz or 1 GHz
 ``rst_n``            in     async       core reset, active low
 ``csr_clk``          in     ..          register port clock, 125 MHz
 ``csr_rst_n``        in     async       register port reset, active low
@@ -104,8 +108,9 @@ subtract change it by the value and saturate at 255 and at 0. A word with op
 3 is taken and has no effect.
 
 Words are applied in the order in which they are taken. ``dmd_ready`` is low
-while the core is in reset and until the init sweep has ended, and goes low
-in the cycle in which ``rst_n`` is asserted, so no word is taken at the next
+while the core is in reset and until the init sweep has ended. It goes low
+in the cycle in which ``rst_n`` is asserted, when the reset comes within the
+reset assertion window given under Resets, so no word is taken at the next
 edge.
 
 Register port
@@ -129,7 +134,8 @@ An access completes with ``csr_err`` set, and has no effect, when:
   taken effect or not).
 
 ``csr_ack`` goes low in the ``csr_clk`` cycle in which ``csr_rst_n`` is
-asserted, so no access completes at the next edge.
+asserted, when the reset comes within the reset assertion window given under
+Resets, so no access completes at the next edge.
 
 Register map
 ------------
@@ -311,8 +317,24 @@ both           4 cycles of the slower      as ``rst_n``
 Four ``clk`` cycles cover the two synchroniser stages and two cycles for the
 stream handshake to see ready low. Four ``csr_clk`` cycles cover the two
 synchroniser stages, one edge to clear the request level, and one cycle in
-which the core, at seven core cycles a ``csr_clk`` cycle, sees the request
-low.
+which the core sees the request low. A ``csr_clk`` cycle lasts about seven
+core cycles at 850 MHz and eight at 1 GHz, so the same four cycles hold in
+both grades.
+
+The reset assertion window is the start of a cycle of the reset's own
+clock. ``dmd_ready`` and ``csr_ack`` fall in the cycle in which their reset
+is asserted only for a reset asserted within it:
+
+=============  ====================================  ==========  ==========
+reset          window                                850 MHz     1 GHz
+=============  ====================================  ==========  ==========
+``rst_n``      first 15% of a ``clk`` cycle          176 ps      150 ps
+``csr_rst_n``  first half of a ``csr_clk`` cycle     4,000 ps    4,000 ps
+=============  ====================================  ==========  ==========
+
+A reset asserted later in the cycle takes effect at these ports one cycle
+later, so a stream word can still be taken, or an access complete, at the
+next edge.
 
 A reset of the register port alone drops an access in progress. A write
 that the core had already taken completes in the core, and no acknowledge is

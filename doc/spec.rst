@@ -28,6 +28,9 @@ exactly and the repair applies to it.
 Release 1.2 changes only the testbench, the proofs of ``formal/`` and the
 documents.
 
+The 1 GHz speed grade is a second layout of release 1.2 with a shorter
+core clock. It is described in its own section below.
+
 Level and parameters
 --------------------
 
@@ -68,8 +71,14 @@ bypassed so that reset is controlled from the pin.
 A port could otherwise complete a handshake in the cycle in which its reset
 is asserted, because flops take the reset at the next edge. ``dmd_ready`` and
 ``csr_ack`` are therefore ANDed with their domain's synchroniser output,
-which falls as soon as the reset input is asserted. That path is bounded by
-a maximum delay from the reset port.
+which falls as soon as the reset input is asserted. The interface chapter
+(Resets) promises this only for a reset asserted within the reset assertion
+window at the start of a cycle. The path from the reset pin through the
+port's gate, together with the port's output budget, must then fit in the
+rest of that cycle, and this is the maximum delay set from the reset port.
+For ``rst_n`` it is 1,000 ps at 850 MHz (1,176 less 176 ps), the constraint
+of release 1.1, and 850 ps at 1 GHz (1,000 less 150 ps). For ``csr_rst_n``
+it is 4,000 ps in both grades (8,000 less 4,000 ps).
 
 The register port and the core cross by a four-phase level handshake. The
 request and acknowledge are levels, each through a two-stage synchroniser,
@@ -85,6 +94,13 @@ loaded only when an access completes, so a core reset cannot change them
 while the register port samples them. A synchronised core-ready level tells
 the register port when the core is in reset or init, and an access then
 completes at once with ``csr_err``.
+
+Every path between the two clocks thus ends at a synchroniser or at a held
+register that is read only once a synchronised level shows it stable. These
+paths are bounded by one core period without clock latency, in the
+functional and the shift mode alike (1,176 ps at 850 MHz, 1,000 ps at
+1 GHz), which limits the skew between the bits of a crossing. They have no
+hold relation.
 
 The minimum reset lengths, derived from these stages, are in the interface
 chapter.
@@ -381,6 +397,60 @@ next vertex back into the one-hot flops) cannot be pipelined and is kept
 within one cycle by the replicated vertex and by placing the four row caches
 together. Clock gates are instantiated on the row caches, the busy caches and
 the open word, with ``scan_en`` on their test enable.
+
+At 1 GHz
+~~~~~~~~
+
+The 1 GHz grade keeps this plan and asks more of the flow. Synthesis runs at
+the grade's period with the high effort setting. The clock tree and route
+stages repair setup to a margin of 90 ps, which covers the spread of route-
+stage slack seen on this RTL (about 85 ps over runs 017 to 023). Detailed
+routing starts at M2, so that no signal wire is on M1. A stage after routing
+repairs setup and hold on the extracted wires of the routed design, and the
+ECO that routes again where router markers remain starts from its result.
+
+Speed grade: 1 GHz
+------------------
+
+The grade is a second layout of the same design. It has the RTL, function,
+memories and testbench of release 1.2, with ``clk`` at 1.000 ns in place of
+1.176 ns. ``csr_clk`` stays at 8.0 ns and the scan shift at 10 ns. Its
+outline, ports, pins and pin order are those of release 1.0, so it takes
+the same place in the chip, and the M7 straps keep their pitch of 10.8 um.
+It has its own sign-off configuration and constraints and is built in its
+own folder by the release's stage scripts (``make grade-gds``,
+``make grade-views``, ``make grade-handoff``).
+
+The budgets are counted from the mean clock arrival at the registers, with
+the setup and hold uncertainty of 35 ps and 8 ps and the 5% on-chip
+variation of 850 MHz. The core-clock ports keep their 850 MHz shares of the
+period. The register port keeps 3.6 ns each way on ``csr_clk``, and chain
+15 half a ``csr_clk`` period. The static IR-drop limit stays at 3%, with the
+850 MHz memory powers scaled with the clock. The bounds of the crossings
+and of the reset paths follow from the period as given under Clocks, resets
+and modes.
+
+=============================================  ====================  ========================
+item                                           850 MHz               1 GHz
+=============================================  ====================  ========================
+``clk`` period                                 1.176 ns              1.000 ns
+``xbar_strobe``, ``xbar_slot`` in (40%)        470 ps                400 ps
+``xbar_cfg``, ``xbar_cfg_valid`` out (36.6%)   430 ps                366 ps
+``dmd_valid``, ``dmd_data`` in (50.2%)         590 ps                502 ps
+``dmd_ready`` out (50.2%)                      590 ps                502 ps
+scan ports of chains 0 to 14 (50%)             588 ps                500 ps
+256x64 and 64x256 power for the IR drop        2.0 mW, 2.5 mW        2.4 mW, 3.0 mW
+update raising 1,024 pairs                     6.28 us               5.26 us
+update lowering 1,024 pairs                    7.57 us               6.52 us
+512 pairs lowered and 512 raised               8.38 us               7.26 us
+build folder                                   ``build/flow``,       ``build/1ghz``
+                                               ``build/eco``
+sign-off configuration                         ``tsa``, ``tsa-1.1``  ``tsa-1ghz``
+constraints                                    ``constraints/``      ``constraints/tsa-1ghz/``
+=============================================  ====================  ========================
+
+The update times are the cycle figures of seed 1 under Verification at the
+period of each grade. Their limit is the same 16,000 cycles in both.
 
 Floorplan
 ---------
@@ -682,3 +752,33 @@ holds a unit with one change against the unit as written and requires
 every output to be equal in every cycle after reset, under the interface's
 rules and the assumptions named in the proof. One of them shows that a
 change of the blocked mask while a word closes reaches no output.
+
+1 GHz grade
+~~~~~~~~~~~
+
+The grade's sign-off runs the locked testbench's twelve runs with ``clk``
+at 1.000 ns. In its bench check (seed 1, run 033) eleven pass, with
+these figures:
+
+===========================  ============  =======  =======
+figure                       run           bench    limit
+===========================  ============  =======  =======
+``update_cycles``            ``workload``  5,263    16,000
+``release_update_cycles``    ``lower``     6,519    16,000
+``mixed_update_cycles``      ``mixed``     7,255    16,000
+===========================  ============  =======  =======
+
+Direct assignment still takes 2 cycles a slot, the readout 3 cycles after
+the strobe and the walk one hop a cycle. The update figures differ from
+those of 850 MHz because the stream's gaps and the register port's waits
+fall differently at the new clock ratio.
+
+The ``sweep`` run fails in its case F1. At this period the random stream
+of seed 1 puts the raised pair (9,4) into the set of pairs that the case
+lowers, as word 169 of 256. F1 expects the raised target less that
+lowering 3,000 cycles after the raise, about 2,100 cycles before the
+lowering word is sent, so the expectation does not hold for this draw. The
+design serves the raise in full (9 of 9 slots) in 1,272 cycles, and the
+same run passes at 1.176, 1.1 and 1.05 ns. Because the testbench is locked
+for the grade, the run stays a listed miss of its sign-off. Coverage and
+the mutants need every run to pass, so they are not run for the grade.
