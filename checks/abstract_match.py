@@ -95,12 +95,14 @@ for name in sorted(set(built_pins) | set(committed_pins)):
 layers = sorted({shape[0] for pin in built_pins.values() for shape in pin["shapes"]})
 print(f"abstract_match: {built_path} against {committed_path}")
 print(f"FIGURE abstract_pins {len(built_pins)}")
+print("PASS abstract_pins")
 print(f"FIGURE abstract_pin_layers {'+'.join(layers)}")
+print("PASS abstract_pin_layers")
 print(f"FIGURE abstract_differences {len(missed)}")
 print("LIMIT abstract_differences 0")
 for line in missed[:20]:
     print(f"abstract_match: {line}")
 if missed:
-    print(f"FAIL {check}: {len(missed)} differences, first: {missed[0]}")
+    print(f"FAIL abstract_differences: {len(missed)} differences, first: {missed[0]}")
     sys.exit(1)
-print(f"PASS {check}")
+print("PASS abstract_differences")

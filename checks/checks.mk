@@ -25,6 +25,9 @@ SLVT_LIMIT := 35
 GRID_TRACK_LIMIT := 25
 CLOCK_SKEW_LIMIT := 40
 CLOCK_MEMORY_OFFSET := -100:0
+# The slew target that the flow builds the clock trees to is a limit only where a layout sets it. Released layouts,
+# built before the check, show the figure alone.
+CLOCK_SLEW_LIMIT ?=
 
 OWN_CHECK_NAMES := scan_shift xprop utilization slvt_share grid_tracks upper_layers clock_trees_func clock_trees_shift \
 	abstract_match
@@ -104,14 +107,14 @@ check-upper-layers:
 check-abstract:
 	$(call run_check,abstract_match,python3 checks/abstract_match.py $(FINAL_LEF) views/$(DESIGN).lef)
 
-# insertion and skew at the flops and memory clock offsets in each mode
+# insertion and skew at the flops, memory clock offsets and slew on the trees in each mode
 check-clock-trees: check-clock-trees-func check-clock-trees-shift
 
 check-clock-trees-func check-clock-trees-shift: check-clock-trees-%:
 	$(call run_check,clock_trees_$*,$(LAYOUT_CHECK_ENV) FINAL_DEF=$(FINAL_DEF) CLOCK_MODE=$* \
 	CLOCK_SDC=$(dir $(SDC_FILE))$*.sdc CLOCK_RULES=$(CLOCK_RULES) CLOCK_SPEF=$(CLOCK_SPEF) \
 	CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MEMORY_OFFSET=$(CLOCK_MEMORY_OFFSET) \
-	$(OWN_CHECK_RUN) checks/clock_trees.tcl)
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OWN_CHECK_RUN) checks/clock_trees.tcl)
 
 # every check, whatever the others give, then the table of figures
 own-checks:

@@ -5,6 +5,7 @@ require_file $check $::env(FINAL_DEF)
 require_file $check $::env(CLOCK_SDC)
 set lib_dir $platform_dir/lib/NLDM
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
 lassign [split $::env(CLOCK_MEMORY_OFFSET) :] offset_low offset_high
 
 # slow and fast corners, LVT and SLVT
@@ -222,6 +223,121 @@ foreach clock_name {clk csr_clk} {
     figure ${prefix}_memory_offset_min_ps [tcl::mathfunc::min {*}$offsets] $window $offset_low $offset_high
     figure ${prefix}_memory_offset_mean_ps [mean $offsets]
     figure ${prefix}_memory_offset_max_ps [tcl::mathfunc::max {*}$offsets] $window $offset_low $offset_high
+  }
+}
+
+# clock tree pins, traced from each clock port through every cell with a combinational arc from the clock pin
+# The trace follows the cells' arcs and not the timer's, so it also takes the branches behind gates held open.
+foreach clock_name {clk csr_clk} {
+  set pending {}
+  foreach source [get_property [get_clocks $clock_name] sources] {
+    lappend pending [[$source term] net] ""
+  }
+  set traced {}
+  set tree {}
+  set cells 0
+  set outside {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net gate]
+    if {$net eq "NULL" || [dict exists $traced [get_full_name $net]]} {
+      continue
+    }
+    dict set traced [get_full_name $net] 1
+    foreach pin [get_pins -of_objects $net] {
+      if {![$pin is_load]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $reached $name]} {
+        dict set tree $name [list $pin $gate]
+        continue
+      }
+      set port [$pin liberty_port]
+      if {$port eq "NULL"} {
+        puts "FAIL $check: $name on the $clock_name tree has no liberty view"
+        exit 1
+      }
+      set outputs {}
+      foreach arcs [[[$pin instance] liberty_cell] timing_arc_sets] {
+        if {[$arcs role] eq "combinational" && [[$arcs from] name] eq [$port name]} {
+          lappend outputs [[$arcs to] name]
+        }
+      }
+      if {![llength $outputs]} {
+        lappend outside $name
+        continue
+      }
+      incr cells
+      dict set tree $name [list $pin $gate]
+      foreach output [lsort -unique $outputs] {
+        set output_pin [[$pin instance] find_pin $output]
+        set output_gate [expr {$gate eq "" ? [held_gate $output_pin] : $gate}]
+        dict set tree [get_full_name $output_pin] [list $output_pin $output_gate]
+        lappend pending [$output_pin net] $output_gate
+      }
+    }
+  }
+  set missing [lmap pin [concat $flops($clock_name) $memories($clock_name)] {
+    expr {[dict exists $tree [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+  }]
+  if {[llength $missing]} {
+    puts "FAIL $check: tracing $clock_name from its port misses [llength $missing] register and memory clock pins,\
+      such as [lindex $missing 0]"
+    exit 1
+  }
+  set clock_pins [expr {[llength $flops($clock_name)] + [llength $memories($clock_name)]}]
+  puts "clock_trees: $clock_name tree traced through $cells cells, [dict size $tree] pins with $clock_pins register\
+    and memory clock pins"
+  if {[llength $outside]} {
+    puts "clock_trees: $clock_name also reaches [llength $outside] inputs outside the tree, such as [lindex $outside 0]"
+  }
+  set tree_pins($clock_name) $tree
+}
+
+# worst late slew on each tree, rise or fall
+# The slews come from delay calculation, which needs no arrival, so the pins behind gates held open are read as well.
+foreach clock_name {clk csr_clk} {
+  foreach corner {slow fast} {
+    set prefix clock_${mode}_${corner}_${clock_name}
+    set scene [sta::find_scene $corner]
+    set worst ""
+    set unread {}
+    set held 0
+    dict for {name entry} $tree_pins($clock_name) {
+      lassign $entry pin gate
+      if {$gate ne ""} {
+        incr held
+      }
+      set vertices [$pin vertices]
+      if {![llength $vertices]} {
+        lappend unread "$name, no timing vertex"
+      }
+      foreach vertex $vertices {
+        foreach edge {rise fall} {
+          set slew [$vertex slew_scenes_string $edge [list $scene] max 0 3]
+          if {![string is double -strict $slew] || $slew <= 0} {
+            lappend unread "$name, $edge '$slew'"
+          } elseif {$worst eq "" || $slew > $worst} {
+            set worst $slew
+            set worst_at "$name, $edge"
+          }
+        }
+      }
+    }
+    if {[llength $unread]} {
+      puts "FAIL $check: [llength $unread] slews of $clock_name not read at the $corner corner, such as [lindex $unread 0]"
+      exit 1
+    }
+    puts "FIGURE ${prefix}_tree_slew_pins [dict size $tree_pins($clock_name)]"
+    puts "PASS ${prefix}_tree_slew_pins"
+    puts "FIGURE ${prefix}_tree_slew_pins_behind_held_gates $held"
+    puts "PASS ${prefix}_tree_slew_pins_behind_held_gates"
+    puts [format "clock_trees: worst slew of %s at the %s corner, %.1f ps at %s" $clock_name $corner $worst $worst_at]
+    if {$slew_limit eq ""} {
+      figure ${prefix}_tree_slew_max_ps $worst
+    } else {
+      figure ${prefix}_tree_slew_max_ps $worst "<=$slew_limit" "" $slew_limit
+    }
   }
 }
 exit $failed
