@@ -40,6 +40,53 @@ foreach clock {clk csr_clk} {
   }
 }
 
+# long wires of the register-port tree
+# The root buffer of csr_clk sits at its pin on the south edge, some 160 um from the register-port logic that the placer
+# puts beside the core, and that one wire left 76 ps of slew at SS against the tree's 70 ps target. A buffer halfway
+# splits each such wire. The core tree is left as built, because a buffer added on one of its nets moved half of its
+# registers 20 ps from the others.
+if {$::env(CTS_MAX_WIRE) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(CTS_MAX_WIRE) * $dbu}]
+  set nets [list [[$block findBTerm csr_clk] getNet]]
+  set long {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set source {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getLocation]
+      }
+    }
+    if {![llength $source]} {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+      set source [list $x $y]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - [lindex $source 0]) + abs($y - [lindex $source 1])}]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+      if {$distance > $limit} {
+        lappend long [list [$net getName] [expr {($x + [lindex $source 0]) / 2.0 / $dbu}] \
+          [expr {($y + [lindex $source 1]) / 2.0 / $dbu}]]
+      }
+    }
+  }
+  foreach entry $long {
+    lassign $entry name x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $name] -location [list $x $y] \
+      -buffer_name ${name}_split -net_name ${name}_split
+    puts [format "cts: %s split by a buffer at (%.1f, %.1f) um" $name $x $y]
+  }
+}
+
 # leaf nets of the tree below a net, through buffers and inverters but not through clock gates
 proc leaf_nets {net} {
   set leaves {}

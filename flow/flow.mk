@@ -15,6 +15,7 @@ MACRO_ROWS_HALO ?= 2
 PLACE_DENSITY ?= 0.5
 CTS_MAX_SKEW ?= 40
 CTS_MAX_SLEW ?= 70
+CTS_MAX_WIRE ?=
 SETUP_MARGIN ?= 15
 HOLD_MARGIN ?= 8
 ECO_SEED ?= 1
@@ -54,7 +55,7 @@ $(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNC
 $(eval $(call stage_settings,floorplan,$(DIE_HEIGHT) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
 $(eval $(call stage_settings,place,$(PLACE_DENSITY)))
 $(eval $(call stage_settings,timing-eco,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
-$(eval $(call stage_settings,cts,$(strip $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(filter-out M1,$(ROUTE_BOTTOM_LAYER)))))
+$(eval $(call stage_settings,cts,$(strip $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(filter-out M1,$(ROUTE_BOTTOM_LAYER)) $(CTS_MAX_WIRE))))
 
 KIT_FILES := $(KIT_DIR)/tech_m7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/tracks.tcl $(KIT_DIR)/routing_layers.tcl
 KIT_INPUTS := $(call sums,flow/kit.tcl $(KIT_FILES))
@@ -143,7 +144,7 @@ cts: $(FLOW_OUT)/5_1_cts.odb
 $(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl flow/scenes.tcl $(SDC_FILE) $(SHIFT_SDC)) $(STAMPS)/cts.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/cts
 	INPUT_ODB=$(FLOW_OUT)/4_3_place.odb REPORT_PREFIX=$(REPORTS)/cts/5_1_cts \
-	CTS_TREE_OPTIONS="$(CTS_TREE_OPTIONS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	CTS_TREE_OPTIONS="$(CTS_TREE_OPTIONS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) CTS_MAX_WIRE=$(CTS_MAX_WIRE) \
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
 
@@ -249,10 +250,12 @@ compare_views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).ts
 handoff: views compare_views
 
 # committed copies of the abstract and the models, after a layout change
+VIEW_NAME ?= $(DESIGN)
+
 update_views: $(FLOW_OUT)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/6_final_$(corner).lib)
 	@mkdir -p views
-	cp $(FLOW_OUT)/6_final.lef views/$(DESIGN).lef
-	$(foreach corner,$(VIEW_CORNERS),cp $(FLOW_OUT)/6_final_$(corner).lib views/$(DESIGN)_$(corner).lib;)
+	cp $(FLOW_OUT)/6_final.lef views/$(VIEW_NAME).lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(FLOW_OUT)/6_final_$(corner).lib views/$(VIEW_NAME)_$(corner).lib;)
 
 .PHONY: compare_views handoff update_views
 

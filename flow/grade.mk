@@ -3,7 +3,7 @@ GRADE_OUT ?= $(BUILD)/1ghz
 GRADE_SDC_DIR := constraints/tsa-1ghz
 GRADE_SETTINGS = FLOW_OUT=$(GRADE_OUT) SDC_FILE=$(GRADE_SDC_DIR)/func.sdc SHIFT_SDC=$(GRADE_SDC_DIR)/shift.sdc \
 	ROUTE_BOTTOM_LAYER=M2 CHECKS_OUT=$(GRADE_OUT)/checks SYNTH_EFFORT=high SETUP_MARGIN=90 \
-	ECO_INPUT=$(GRADE_OUT)/5_2_timing.odb
+	ECO_INPUT=$(GRADE_OUT)/5_2_timing.odb VIEW_NAME=tsa-1ghz CLOCK_SLEW_LIMIT=70 CTS_MAX_WIRE=100
 
 .PHONY: grade-% grade-baseline grade-own-checks
 
