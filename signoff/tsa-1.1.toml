@@ -49,3 +49,6 @@ built = "build/eco/7_final_slow.lib"
 [[rebuilt]]
 committed = "views/tsa_fast.lib"
 built = "build/eco/7_final_fast.lib"
+
+[power]
+workload = "test=workload,seed=1"

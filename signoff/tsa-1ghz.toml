@@ -32,3 +32,6 @@ built = "build/1ghz/6_final_slow.lib"
 [[rebuilt]]
 committed = "views/tsa-1ghz_fast.lib"
 built = "build/1ghz/6_final_fast.lib"
+
+[power]
+workload = "test=workload,seed=1,period_ns=1.0"

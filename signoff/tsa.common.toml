@@ -50,6 +50,3 @@ scheme = "reset"
 from = ["csr_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the register-port reset synchroniser"
-
-[power]
-workload = "test=workload,seed=1"

@@ -26,3 +26,6 @@ built = "build/flow/6_final_slow.lib"
 [[rebuilt]]
 committed = "views/tsa_fast.lib"
 built = "build/flow/6_final_fast.lib"
+
+[power]
+workload = "test=workload,seed=1"
