@@ -27,7 +27,9 @@ proc write_text {path text} {
 proc constrain {keep_cell_derates} {
   global groups
   foreach line [split [read_text $::env(VIEW_SDC)] "\n"] {
-    if {![regexp {^\s*(set_units|create_clock|set_timing_derate|set_case_analysis|set_load)\s} $line]} {
+    # numeric settings, such as a period that the clocks below it take
+    if {![regexp {^\s*(set_units|create_clock|set_timing_derate|set_case_analysis|set_load)\s} $line] &&
+        ![regexp {^\s*set\s+\w+\s+[-0-9.]+\s*$} $line]} {
       continue
     }
     if {!$keep_cell_derates && [string match "*get_lib_cells*" $line]} {
