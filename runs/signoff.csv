@@ -39,3 +39,23 @@ tsa-1.1,setup_slack_ns,0.176778
 tsa-1.1,synth_cells,34570
 tsa-1.1,timed_endpoints,26200
 tsa-1.1,wire_length_um,482748
+tsa-1ghz,bench_direct_cycles_per_slot,2
+tsa-1ghz,bench_mixed_update_cycles,7255
+tsa-1ghz,bench_readout_latency_cycles,3
+tsa-1ghz,bench_release_update_cycles,6519
+tsa-1ghz,bench_swap_cycles_beyond_hops,9
+tsa-1ghz,bench_update_cycles,5263
+tsa-1ghz,bench_walk_cycles_per_hop,1
+tsa-1ghz,cell_area_um2,5354.64
+tsa-1ghz,core_area_um2,34184.9
+tsa-1ghz,die_area_um2,34184.9
+tsa-1ghz,excepted_endpoints,240
+tsa-1ghz,exceptions,16
+tsa-1ghz,hold_slack_ns,0.008121
+tsa-1ghz,max_delays_ns,5.85
+tsa-1ghz,period_ns,1
+tsa-1ghz,power_mw,72.355
+tsa-1ghz,setup_slack_ns,0.127966
+tsa-1ghz,synth_cells,33164
+tsa-1ghz,timed_endpoints,26200
+tsa-1ghz,wire_length_um,459906
