@@ -259,6 +259,16 @@ update_views: $(FLOW_OUT)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_OU
 
 .PHONY: compare_views handoff update_views
 
+# worst path of each class on the final layout's extracted parasitics
+timing_report: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final_slow.spef
+	@mkdir -p $(REPORTS)/finish
+	INPUT_ODB=$(FLOW_OUT)/6_final.odb INPUT_SPEF=$(FLOW_OUT)/6_final_slow.spef REPORT_PREFIX=$(REPORTS)/finish/6_final \
+	$(PNR_RUN) flow/timing_report.tcl > $(LOGS)/6_final_timing.log 2>&1 || (tail -20 $(LOGS)/6_final_timing.log; exit 1)
+	@grep '^timing:' $(LOGS)/6_final_timing.log
+	@cat $(REPORTS)/finish/6_final_classes.rpt
+
+.PHONY: timing_report
+
 # layout with the kit's cells, streamed by the open layout tool
 gds: $(FLOW_OUT)/6_final.gds
 
