@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R11 come from
 the first review, S1 to S5 from a second reading of the plan, Q1 to Q5 from
-the review of the release sweep, and F1 to F8 from a reading of the changed
-specification alone against the requirements.
+the review of the release sweep, F1 to F8 from a reading of the changed
+specification alone against the requirements, and G1 to G5 from the review
+of the 1 GHz grade against its budgets and the project's run records.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,52 @@ specification alone against the requirements.
      - low
      - Figures updated from synthesis and layout.
      - ``make place``, sign-off
+   * - G1
+     - At 1 GHz a stream budget of 590 ps leaves 375 ps a way, while the
+       released ready and input paths take about 405 and 385 ps from the
+       mean clock arrival, and the skid buffer's flops serve both, so skew
+       only moves the miss from one to the other.
+     - high
+     - The grade's limits keep the 850 MHz shares of the period for every
+       core-clock port (stream 50.2 %, 502 ps each way). The trial reports
+       both stream paths.
+     - runs 030 and 031 (global route), run 033 (sign-off port slack)
+   * - G2
+     - Release 1.1's routed block misses the search loop by 19 ps at
+       1 GHz, and route-stage slack on this RTL spread by some 85 ps over
+       runs 017 to 023, so the search loop and the hop loop start with no
+       margin.
+     - high
+     - Synthesis at the grade's period with the high effort setting, and a
+       repair margin of 90 ps after the clock tree and global routing.
+       Detailed routing starts only with the margin covered. No path needed
+       an RTL change.
+     - runs 029 to 031 (both halves of the search loop, gate enables, hop
+       loop), run 033 (sign-off)
+   * - G3
+     - Crossing bounds of 1,176 ps would let a held bit arrive more than a
+       core period after its request, and the 1,000 ps bound on ``rst_n``
+       leaves no assertion window for ``dmd_ready`` at 1 GHz.
+     - medium
+     - The grade's constraints derive every bound from the period: one core
+       period on the crossings in both modes, and the reset bounds from the
+       period and the reset assertion window of the interface chapter.
+     - the grade's constraints, sign-off checks ``sdc``, ``exceptions`` and
+       ``crossings`` (run 033)
+   * - G4
+     - FF hold is only +5.8 ps, and one buffer stage of clock lead or a
+       faster cell on a short path takes it.
+     - medium
+     - Registers on port paths stay within 10 ps of the mean clock arrival
+       at SS and FF, every run reports FF hold and the hold buffers, and a
+       stage after routing repairs hold on extracted wires.
+     - runs 030 to 033, the timing models against the block at both corners
+   * - G5
+     - The frozen outline leaves about 230 um2 for upsizing and hold
+       buffers, and the readout band and the inner notch corner overflowed
+       in earlier runs.
+     - medium
+     - The trial reports utilization at the floorplan and after placement
+       and global-route overflow before detailed routing starts. High-effort
+       synthesis gives back 170 um2.
+     - runs 030 and 031, own utilization check (run 033)

@@ -288,6 +288,94 @@ allows 5 ps. The method was set up in run 016. In run 024, and again for
 release 1.1 in run 026, every figure agreed within 0.95 ps at both
 corners.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is a second layout of release 1.2's design for the chip's
+faster grade, with ``clk`` at 1.000 ns. It takes the same place in the
+chip: its outline, ports, pins, pin order and M7 straps are those of
+release 1.0, which the grade's sign-off holds against release 1.0's routed
+layout, and its abstract equals release 1.1's in pins, layers and outline
+(own check ``abstract_match``, run 033). Everything in the sections above
+holds for the grade, but for what this section gives. Figures marked run
+033 come from the grade's sign-off and own checks of that run.
+
+``make grade-handoff`` builds the grade's views into ``build/1ghz/`` under
+the names that the release's flow gives them (``6_final.gds``,
+``6_final.lef``, ``6_final_slow.lib``, ``6_final_fast.lib``,
+``6_final.v``, ``6_final_slow.spef``, ``6_final_func_slow.sdc`` and the
+rest), and compares the timing models with the routed block
+(``reports/views/compare.rpt``, every figure within 0.43 ps at both
+corners). The abstract and the models are committed as
+``views/tsa-1ghz.lef``, ``views/tsa-1ghz_slow.lib`` and
+``views/tsa-1ghz_fast.lib``. The scan chain order is
+``build/1ghz/scan_chains.tsv``, with the same 16 chains and 5691 flops.
+
+===========  ===========  ============  ==============  ================
+clock        functional   shift         uncertainty     insertion, slow
+                                        (setup, hold)   and fast (ps)
+===========  ===========  ============  ==============  ================
+``clk``      1000 ps      10,000 ps     35 ps, 8 ps     162 to 233,
+                                                        100 to 143
+``csr_clk``  8000 ps      10,000 ps     35 ps, 8 ps     133 to 139,
+                                                        83 to 87
+===========  ===========  ============  ==============  ================
+
+The insertion delays are the clock-tree arcs of the grade's timing models
+(run 033), taken as for release 1.1. The ``csr_clk`` tree has one more
+buffer than release 1.1's, halfway along its root wire, which adds some
+12 ps at SS. The mean clock arrival at the registers was 221, 165 and
+133 ps for ``clk`` and 144, 110 and 90 ps for ``csr_clk`` at SS, TT and FF.
+Every register on a port path is clocked within 14.1 ps of it at SS and
+11.4 ps at FF, the worst being the last flop of a scan chain, which
+``scan_out`` times in the functional mode. The registers of the worst path
+of each functional port class are within 3.8 ps.
+
+========================================================  ===========  ==========  ===========
+ports, functional mode, 1 GHz grade                       clock        input max   output max
+========================================================  ===========  ==========  ===========
+``xbar_strobe``, ``xbar_slot``                            ``clk``      400 ps
+``xbar_cfg``, ``xbar_cfg_valid``                          ``clk``                  366 ps
+``dmd_valid``, ``dmd_data``                               ``clk``      502 ps
+``dmd_ready``                                             ``clk``                  502 ps
+``csr_req``, ``csr_we``, ``csr_addr``, ``csr_wdata``      ``csr_clk``  3600 ps
+``csr_ack``, ``csr_err``, ``csr_rdata``                   ``csr_clk``              3600 ps
+``scan_in[0:14]``, ``scan_out[0:14]``                     ``clk``      500 ps      500 ps
+``scan_in[15]``, ``scan_out[15]``                         ``csr_clk``  4000 ps     4000 ps
+========================================================  ===========  ==========  ===========
+
+The core-clock budgets are the 850 MHz shares of the period (40 %,
+36.6 % and 50.2 %), since the crossbar and the queue managers are closed at
+1 GHz too. The hand-off constraints are built as for release 1.1, with
+these reference arrivals:
+
+===========  ======  ============  ============
+clock        corner  early (ps)    late (ps)
+===========  ======  ============  ============
+``clk``      slow    199.35        232.27
+``clk``      fast    118.28        136.69
+``csr_clk``  slow    133.10        152.25
+``csr_clk``  fast    82.78         94.17
+===========  ======  ============  ============
+
+``rst_n`` gates ``dmd_ready`` within a maximum delay from the port of
+850 ps, and ``csr_rst_n`` gates ``csr_ack`` within 4000 ps, which follow
+from the reset assertion window of the interface chapter. The crossings
+between the clocks are bounded at 1000 ps without clock latency, in both
+modes.
+
+The block's static IR drop is 0.47 % (3.28 mV) with each 256x64 memory
+taken at 2.4 mW and each 64x256 at 3.0 mW, the 850 MHz powers scaled with
+the clock, so the chip's supply up to the straps may drop 2.53 %
+(17.7 mV). The block's power on the workload at 1 GHz is 72.4 mW at TT
+(run 033), an estimate like release 1.1's.
+
+The grade's locked testbench fails one of its twelve runs at 1.000 ns in a
+case of the bench itself (the specification's Verification section), and
+its coverage and mutants were not run at that clock. Its layout's DRC was
+checked in the sign-off's default draw and the draws of run 034, not over
+every window.
+
 Left out or estimated
 ---------------------
 
