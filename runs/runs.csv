@@ -25,3 +25,8 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 026,signoff,256,176.8,0.0,5.8,0,0,5444.3,39021,release 1.1 (3bdbbcd): metal repair of release 1.0 routes three nets again from M2; make signoff from a clean checkout gives SIGNOFF PASS with tsa and tsa-1.1 and the own checks pass; --release passes; DRC draws find no marker beyond the stock rules
 027,drc,256,,,,,0,,,26 more sign-off DRC draws on release 1.1's layout with seeds chosen by screening seeds 7 to 364; with run 026's 28 draws every one of the 306 windows holding wires checked; no marker beyond the stock rules
 028,signoff,256,176.8,0.0,5.8,0,0,5444.3,39021,"release 1.2 (58eb721): testbench, proofs and documents only; survivors of three mutant draws caught by new cases (4), proved by make formal (6) or listed open (5); bench 1,067 -> 933 us simulated, 30.8 s alone; make signoff from a clean checkout gives SIGNOFF PASS with tsa and tsa-1.1, own checks pass, routed DEFs identical to run 026; --release passes"
+029,timing,256,-19.1,-133.7,6.6,,,5444.3,39021,release 1.1's routed block timed under the 1 GHz grade's constraints with the router's extraction; the free-slot search misses by 19.1 ps; every other class has 115 ps or more
+030,groute,256,67.8,0.0,5.9,0,,5265.2,37480,1 GHz trial in build/1ghz synthesised at 1.000 ns; floorplan 55.83 %; after placement 57.00 %; 2771 hold buffers; search path 772 ps of logic; detailed routing not started
+031,groute,256,114.7,0.0,2.7,0,,5085.3,35715,route-stage setup margin 90 ps and high-effort synthesis (33176 cells); floorplan 55.24 %; after placement 56.38 %; 1751 hold buffers; detailed routing started
+032,signoff,256,124.0,0.0,8.9,0,0,5322.9,38065,first 1 GHz route from M2 (+126.8 ps; -0.8 ps hold at FF mended by the repair stage on extracted wires: 43 cells; 86 nets); sign-off fails power and ir (workload name) and record; bench sweep run fails in the locked bench; csr_clk tree slew 75.9 ps
+033,signoff,256,128.0,0.0,8.1,0,0,5354.6,38025,csr_clk root wire split by a buffer; grade rebuilt from the clock tree; SIGNOFF OPEN tsa-1ghz with 26 passed and bench coverage mutants gatesim open on the locked bench's sweep run; own checks pass; power 72.35 mW; IR drop 0.47 %
