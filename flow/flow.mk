@@ -289,6 +289,19 @@ $(FLOW_OUT)/6_final.png: $(call sums,$(FLOW_OUT)/6_final.gds flow/image.py)
 	FINAL_GDS=$(FLOW_OUT)/6_final.gds MEMORY_LEFS="$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef" RESULT_IMAGE=$@ \
 	$(LAYOUT_PYTHON) flow/image.py
 
+# picture of a trial at global route, its cells streamed without wires
+groute_image: $(FLOW_OUT)/5_2_global.png
+
+$(FLOW_OUT)/5_2_global.png: $(call sums,$(FLOW_OUT)/5_2_global.def flow/gds.py flow/image.py) $(KIT_INPUTS)
+	FINAL_DEF=$(FLOW_OUT)/5_2_global.def GDS_LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	MEMORIES="fakeram_256x64 fakeram7_64x256" LAYER_TECH=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	RESULT_GDS=$(FLOW_OUT)/5_2_global.gds $(LAYOUT_PYTHON) flow/gds.py > $(LOGS)/5_2_global_gds.log 2>&1 || \
+	(tail -20 $(LOGS)/5_2_global_gds.log; exit 1)
+	FINAL_GDS=$(FLOW_OUT)/5_2_global.gds MEMORY_LEFS="$(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef" \
+	RESULT_IMAGE=$@ $(LAYOUT_PYTHON) flow/image.py
+
+.PHONY: groute_image
+
 # floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_OUT)/4_3_place.odb
 	FLOORPLAN_DEF=$(FLOW_OUT)/2_2_scan.def PLACED_DEF=$(FLOW_OUT)/4_3_place.def MACRO_ROWS_HALO=$(MACRO_ROWS_HALO) \

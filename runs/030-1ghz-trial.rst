@@ -20,7 +20,7 @@ class                  setup (ps)   launch  capture  data   hold (ps)
 =====================  ===========  ======  =======  =====  ==========
 search, caches to      +67.8        0.0     -7.5     772.6  +10.1
 slot register
-search, caches to      +113.7       n/a     n/a      811.7  n/a
+search, caches to      +107.1       0.0     +0.1     724.1  +10.7
 caches
 search, slot register  +114.1       -4.7    +4.5     718.9  +12.2
 to caches
@@ -35,10 +35,17 @@ strobe and slot        +407.6       port    -4.0     105.5  +9.5
 =====================  ===========  ======  =======  =====  ==========
 
 The caches-to-caches line is the search's own update of the cached busy
-rows (``in_row[113]`` through the find-first to ``out_row[50]``), read from
-a full path report on the global-route database with placement parasitics,
-since the first table of the trial had no such class. The class was added
-to ``flow/path_classes.tcl`` for the runs after it.
+rows (``in_row`` through the find-first to ``out_row``). The first table
+of the trial had no such class, so the class was added to
+``flow/path_classes.tcl``, and the line is from the trial rebuilt with the
+same settings, which gave every other figure of the table again to the
+0.1 ps (``make FLOW_OUT=build/trial-030
+SDC_FILE=constraints/tsa-1ghz/func.sdc
+SHIFT_SDC=constraints/tsa-1ghz/shift.sdc ROUTE_BOTTOM_LAYER=M2 groute
+groute_image``, which also draws the picture below).
+
+.. image:: 030-trial.png
+   :width: 480
 
 ====================================  ===================
 figure                                trial
@@ -59,12 +66,13 @@ included, and the tightest area is the pin face of ``u_out_view_0`` at
 
 The search path sets the clock: 772 ps of AND, find-first and encode
 between registers launched and captured within 8 ps of the mean, so skew
-has nothing left to give there, and the return half and the cache update
-have 46 ps more. The hop loop, the memory paths and the ports are
-100 ps or more clear, and every register on a port path is within 10 ps
-of the mean at SS except the ``xbar_cfg`` flops, launched 15.3 ps late.
-At +67.8 ps the trial does not cover the 85 ps spread of route-stage slack
-seen on this RTL, so detailed routing was not started (run 031).
+has nothing left to give there, and the cache update and the return half
+have 39 and 46 ps more. The hop loop and the memory paths are 170 ps or
+more clear and the ports 94 ps or more. The registers of the worst path of
+each port class are within 10 ps of the mean at SS and FF except the
+``xbar_cfg`` flops, launched 15.3 ps late. At +67.8 ps the trial does not
+cover the 85 ps spread of route-stage slack seen on this RTL, so detailed
+routing was not started (run 031).
 
 Not run: detailed routing, extraction and sign-off. Reports:
-``build/1ghz/reports/route/5_2_global_classes.rpt`` of this run.
+``reports/route/5_2_global_classes.rpt`` in the trial's build folder.

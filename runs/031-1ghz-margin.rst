@@ -29,7 +29,7 @@ cells after synthesis                  34,716        33,176
 utilization, floorplan                 55.83 %       55.24 %
 utilization after placement            57.00 %       56.38 %
 search, caches to slot register        +67.8 ps      +114.7 ps
-search, caches to caches               +113.7 ps     +156.9 ps
+search, caches to caches               +107.1 ps     +156.9 ps
 search, slot register to caches        +114.1 ps     +152.5 ps
 clock-gate enables                     +78.6 ps      +149.8 ps
 walker hop loop                        +182.2 ps     +255.2 ps
