@@ -30,3 +30,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 031,groute,256,114.7,0.0,2.7,0,,5085.3,35715,route-stage setup margin 90 ps and high-effort synthesis (33176 cells); floorplan 55.24 %; after placement 56.38 %; 1751 hold buffers; detailed routing started
 032,signoff,256,124.0,0.0,8.9,0,0,5322.9,38065,first 1 GHz route from M2 (+126.8 ps; -0.8 ps hold at FF mended by the repair stage on extracted wires: 43 cells; 86 nets); sign-off fails power and ir (workload name) and record; bench sweep run fails in the locked bench; csr_clk tree slew 75.9 ps
 033,signoff,256,128.0,0.0,8.1,0,0,5354.6,38025,csr_clk root wire split by a buffer; grade rebuilt from the clock tree; SIGNOFF OPEN tsa-1ghz with 26 passed and bench coverage mutants gatesim open on the locked bench's sweep run; own checks pass; power 72.35 mW; IR drop 0.47 %
+034,drc,256,,,,,0,,,five more sign-off DRC draws (seeds 6 9 63 8 29) on the 1 GHz layout of run 033; with the default draw 183 of 306 windows holding wires checked; no marker beyond the stock rules
