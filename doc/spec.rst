@@ -405,10 +405,12 @@ The 1 GHz grade keeps this plan and asks more of the flow. Synthesis runs at
 the grade's period with the high effort setting. The clock tree and route
 stages repair setup to a margin of 90 ps, which covers the spread of
 route-stage slack seen on this RTL (about 85 ps over runs 017 to 023).
-Detailed routing starts at M2, so that no signal wire is on M1. A stage
-after routing repairs setup and hold on the extracted wires of the routed
-design, and the ECO that routes again where router markers remain starts
-from its result.
+The ``csr_clk`` tree gets a buffer halfway along each wire over 100 um,
+because its root runs from the pin on the south edge to the register-port
+logic beside the core. Detailed routing starts at M2, so that no signal
+wire is on M1. A stage after routing repairs setup and hold on the
+extracted wires of the routed design, and the ECO that routes again where
+router markers remain starts from its result.
 
 Speed grade: 1 GHz
 ------------------
