@@ -50,4 +50,13 @@ The grade's four open checks are the locked bench's ``sweep`` run at
 
 ``signoff run signoff/tsa-1.1.toml --release -j 6`` and ``signoff run
 signoff/tsa-1ghz.toml --release -j 6`` then ran on the same build, side by
-side; their results are in the report excerpt (``signoff/report.rst``).
+side, and ended::
+
+    SIGNOFF PASS tsa-1.1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF FAIL tsa-1ghz (not signed off): 27 passed; failed: bench,
+    coverage, mutants, gatesim; not applicable: antenna, levels, faults
+
+Release 1.1 passes its release bars, the record of its figures included.
+The grade fails its release bars on the same four checks, since a release
+run allows nothing open. Its record check passed, with the figures of run
+033.
