@@ -2311,13 +2311,17 @@ module tsa_tb;
   // F1. A pair of word 18 is raised while a lowering word every 32 cycles keeps pairs over for about
   // 8,000 cycles. The raise comes ten words into the stream, when the round begun at word 0 by the
   // first of them has passed a few words, and the pair must reach its target long before the stream
-  // ends, because the scanner serves one word after every turn of the sweep.
+  // ends, because the scanner serves one word after every turn of the sweep. The raised pair may be
+  // drawn into its own lowering set; its expected target then drops by one once its lowering word
+  // has been sent, and stays at the raised value while that word is still to come.
   task automatic review_sweep_turns(ref int load[PORTS][PORTS]);
     bit lowered[PORTS][PORTS];
     bit allowed[PORTS][PORTS];
     int order[PORTS];
     int lowering[$];
     int raised;
+    int own_lowered;
+    string own_word;
     int target;
     int allocated;
     int short_pairs;
@@ -2343,13 +2347,15 @@ module tsa_tb;
         lowering.push_back(i * PORTS + order[i]);
       end
     end
-    raised = load[turn_input][turn_output] + turn_raise;
+    raised = load[turn_input][turn_output] + lowered[turn_input][turn_output] + turn_raise;
+    own_lowered = 0;
     taken_before = words_taken;
     served_at = -1;
     fork
       begin
         foreach (lowering[n]) begin
           send_op(OP_SUBTRACT, lowering[n] / PORTS, lowering[n] % PORTS, 1);
+          if (lowering[n] == turn_input * PORTS + turn_output) own_lowered = 1;
           core_cycles(turn_gap);
         end
       end
@@ -2359,17 +2365,20 @@ module tsa_tb;
         send_op(OP_ADD, turn_input, turn_output, turn_raise);
         forever begin
           read_pair(turn_input, turn_output, target, allocated);
-          if (target == raised && allocated == raised) break;
+          if (target == raised - own_lowered && allocated == raised - own_lowered) break;
           if (cycle - raised_at > TURN_SERVE_LIMIT) break;
         end
         served_at = cycle;
         lowered_taken = words_taken - taken_before - 1;
         read_counter(ADDRESS_RELEASE_COUNT, releases);
-        if (allocated != raised)
-          fail($sformatf("F1: (%0d,%0d) has %0d of %0d slots %0d cycles after its raise, with a lowering word every %0d cycles", turn_input, turn_output, allocated, raised, served_at - raised_at, turn_gap));
+        if (allocated != raised - own_lowered)
+          fail($sformatf("F1: (%0d,%0d) has %0d of %0d slots %0d cycles after its raise, with a lowering word every %0d cycles", turn_input, turn_output, allocated, raised - own_lowered, served_at - raised_at, turn_gap));
         else if (releases >= lowered_taken)
           fail($sformatf("F1: all %0d lowered pairs were released when (%0d,%0d) was served, so the sweep had no work", lowered_taken, turn_input, turn_output));
-        note($sformatf("F1: (%0d,%0d) served within %0d cycles of its raise, %0d of %0d lowering words taken and %0d released", turn_input, turn_output, served_at - raised_at, lowered_taken, lowering.size(), releases));
+        if (!lowered[turn_input][turn_output]) own_word = "not in the set";
+        else if (own_lowered) own_word = "sent before it was served";
+        else own_word = "sent after it was served";
+        note($sformatf("F1: (%0d,%0d) served within %0d cycles of its raise, %0d of %0d lowering words taken and %0d released, its own lowering word %s", turn_input, turn_output, served_at - raised_at, lowered_taken, lowering.size(), releases, own_word));
         send_op(OP_SUBTRACT, turn_input, turn_output, turn_raise);
       end
     join
