@@ -8,7 +8,7 @@ TB_FILES = $(shell $(TB_DESIGN_LIST) 'design["bench"]["files"]')
 TB_MACROS = $(TB_OUT)/fakeram_256x64.v $(sort $(wildcard macros/*.sv))
 TB_PROGRAM = $(TB_OUT)/obj/bench
 
-.PHONY: bench bench-build bench-four-state
+.PHONY: bench bench-build bench-four-state bench-late-serve
 
 # the kit's model ORs each write into the old word, so a copy with plain writes is simulated
 $(TB_OUT)/fakeram_256x64.v: $(TB_FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
@@ -19,12 +19,14 @@ $(TB_OUT)/fakeram_256x64.v: $(TB_FLOW_HOME)/platforms/asap7/verilog/fakeram_256x
 # the own runs bind the bench's observers into the design, which the sign-off's bench leaves out
 TB_DEFINES ?= +define+BENCH_OBSERVERS
 
-$(TB_PROGRAM): $(TB_RTL) $(TB_FILES) $(TB_MACROS) design.json tb/tb.mk
-	mkdir -p $(TB_OUT)
-	verilator --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
+TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TIMESCALEMOD \
 	  --x-initial unique --x-assign unique $(TB_DEFINES) \
-	  --top-module tsa_tb --Mdir $(TB_OUT)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module tsa_tb -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+$(TB_PROGRAM): $(TB_RTL) $(TB_FILES) $(TB_MACROS) design.json tb/tb.mk
+	mkdir -p $(TB_OUT)
+	$(TB_VERILATOR) --Mdir $(TB_OUT)/obj \
 	  $(TB_MACROS) $(TB_RTL) $(TB_FILES) > $(TB_OUT)/build.log 2>&1 || (tail -20 $(TB_OUT)/build.log; exit 1)
 
 bench-build: $(TB_PROGRAM)
@@ -59,3 +61,27 @@ bench-four-state: $(TB_MACROS)
 	  verdict=$$(grep '^BENCH ' $(TB_OUT)/four_state.log | tail -1); \
 	  echo "$$verdict"; \
 	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(TB_OUT)/four_state.log
+
+# The sweep run on a design that serves a raise late (tests/cases/late_serve): the case's sed script
+# changes one copy of one RTL file, and every run must end in BENCH FAIL with an error of case F1.
+TB_LATE_CASE = tests/cases/late_serve
+TB_LATE_OUT ?= $(BUILD)/tb-late-serve
+TB_LATE_UNIT = $(shell cat $(TB_LATE_CASE)/unit)
+TB_LATE_COPY = $(TB_LATE_OUT)/rtl/$(notdir $(TB_LATE_UNIT))
+TB_LATE_PERIODS ?= 1.176 1.0
+
+bench-late-serve: $(TB_MACROS) $(TB_LATE_CASE)/unit $(TB_LATE_CASE)/mutant.sed
+	mkdir -p $(TB_LATE_OUT)/rtl
+	sed -f $(TB_LATE_CASE)/mutant.sed $(TB_LATE_UNIT) > $(TB_LATE_COPY)
+	@if cmp -s $(TB_LATE_UNIT) $(TB_LATE_COPY); then echo "$(TB_LATE_CASE)/mutant.sed changes nothing in $(TB_LATE_UNIT)"; exit 1; fi
+	$(TB_VERILATOR) --Mdir $(TB_LATE_OUT)/obj \
+	  $(TB_MACROS) $(patsubst $(TB_LATE_UNIT),$(TB_LATE_COPY),$(TB_RTL)) $(TB_FILES) > $(TB_LATE_OUT)/build.log 2>&1 || (tail -20 $(TB_LATE_OUT)/build.log; exit 1)
+	@missed=0; \
+	for period in $(TB_LATE_PERIODS); do \
+	  log=$(TB_LATE_OUT)/sweep.$$period.log; \
+	  $(TB_LATE_OUT)/obj/bench +verilator+seed+1 +test=sweep +seed=1 +period_ns=$$period > $$log 2>&1; \
+	  line=$$(grep '^ERROR .*: F1: ' $$log | head -1); \
+	  if grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught at $$period ns: $$line"; \
+	  else echo "MISSED at $$period ns: $$(tail -1 $$log)"; missed=1; fi; \
+	done; \
+	exit $$missed
