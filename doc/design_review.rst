@@ -6,8 +6,9 @@ through it. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Rows R1 to R11 come from
 the first review, S1 to S5 from a second reading of the plan, Q1 to Q5 from
 the review of the release sweep, F1 to F8 from a reading of the changed
-specification alone against the requirements, and G1 to G5 from the review
-of the 1 GHz grade against its budgets and the project's run records.
+specification alone against the requirements, G1 to G5 from the review
+of the 1 GHz grade against its budgets and the project's run records, and G6
+from the grade's first whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,17 @@ of the 1 GHz grade against its budgets and the project's run records.
        and global-route overflow before detailed routing starts. High-effort
        synthesis gives back 170 um2.
      - runs 030 and 031, own utilization check (run 033)
+   * - G6
+     - Case F1 of the sweep run draws its lowering set at random, and the
+       set may hold the raised pair itself. The case took the pair's
+       expected target after its lowering loop had already taken one from
+       it, so it waited for a lowering word that the stream sends thousands
+       of cycles later, and failed a design that served the raise in full:
+       at 1.000 ns seed 1 draws (9,4) as word 169 of 256.
+     - medium
+     - The expected target is the raised value until the pair's own
+       lowering word is sent, and one less after it. The stimulus is
+       unchanged, so every draw still has a permutation of loaded pairs.
+     - ``test=sweep`` at seeds 1 to 8 at 1.176 and 1.000 ns, and
+       ``make bench-late-serve``, whose design with whole-frame turns fails
+       F1 at both periods (run 036)
