@@ -15,7 +15,7 @@ SIGNOFF_ECO_CONFIG := signoff/tsa-1.1.toml
 SIGNOFF_GRADE_CONFIG := signoff/tsa-1ghz.toml
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
-CI_STEPS := ci-function ci-eco-config ci-grade-function check_floorplan equiv ci-early
+CI_STEPS := ci-function ci-eco-config ci-grade-function bench-late-serve check_floorplan equiv ci-early
 
 .PHONY: ci ci-function ci-eco-config ci-grade-function ci-early signoff signoff-run signoff-eco-run signoff-grade-run \
 	eco-own-checks grade-own-checks grade-handoff handoff clean
