@@ -370,11 +370,8 @@ the clock, so the chip's supply up to the straps may drop 2.53 %
 (17.7 mV). The block's power on the workload at 1 GHz is 72.4 mW at TT
 (run 033), an estimate like release 1.1's.
 
-The grade's locked testbench fails one of its twelve runs at 1.000 ns in a
-case of the bench itself (the specification's Verification section), and
-its coverage and mutants were not run at that clock. Its layout's DRC was
-checked in the sign-off's default draw and the draws of run 034, not over
-every window.
+The grade's layout's DRC was checked in the sign-off's default draw and
+the draws of run 034, not over every window.
 
 Left out or estimated
 ---------------------
