@@ -187,9 +187,11 @@ cause of the difference was not looked into.
 
 The bench figures did not move at either clock (5,263, 6,519 and 7,255
 update cycles at 1 GHz, and 5,339, 6,434 and 7,128 at 850 MHz), so
-``runs/signoff.csv`` keeps them. With every core busy the twelve runs took
-40.2 s at 1 GHz and 39.9 s at 850 MHz. The times of the release run are in
-its record.
+``runs/signoff.csv`` keeps them. The twelve runs took 40.2 s at 1 GHz and
+39.9 s at 850 MHz in the draws above, with every core busy. Run once more
+by ``signoff run ... --only design,bench``, beside three DRC draws of the
+grade that kept 7 of the 15 cores busy, they took 37.7 s at 1 GHz and
+37.1 s at 850 MHz.
 
 Not run
 -------
