@@ -142,7 +142,8 @@ failed in F1 and nowhere else::
 
 A first copy, with the scanner's turn stuck at 0, was too coarse. The
 allocator then never settled while any pair was over its target, and the
-sweep run failed in case Q1 and hit its watchdog before F1.
+sweep run failed in case Q1 and hit its watchdog before F1, so the target
+printed ``MISSED at 1.176 ns`` and ``MISSED at 1.0 ns`` and failed.
 
 Function at both clocks
 -----------------------
