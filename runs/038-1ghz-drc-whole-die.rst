@@ -5,9 +5,9 @@ Run 038 continues the DRC draws of run 034 on the grade's layout of run
 033 (``build/1ghz/6_final.gds``, whose DEF runs 035 and 037 rebuilt byte
 for byte), until every window of 10 um that holds wires has been checked
 by the sign-off's deck at least once, as run 027 did for release 1.1. No
-file of the design, the flow or the configuration changed. The run is not
-finished. This record gives the draws that had ended when release 1.4
-landed.
+file of the design, the flow or the configuration changed. The first 25
+draws had ended when release 1.4 landed; the last 15 ran after it, on the
+same build.
 
 Choice of seeds
 ---------------
@@ -24,8 +24,9 @@ whole draws were placed from their own window layouts, 34 that release
 1.1's screens gave for the windows still open, and 365 to 421 in turn.
 ``runs/drc_screen.py choose`` then gave the order of the whole draws, each
 run as ``signoff run signoff/tsa-1ghz.toml --only drc --seed N -j 2 --out
-build/signoff/drc-1ghz-seedN``, two to six side by side. Each took 34 to
-44 minutes. The first draws of seeds 209, 72, 37, 66 and 233, and a bench
+build/signoff/drc-1ghz-seedN``, two to seven side by side. Each took 34 to
+44 minutes, apart from the last (seed 231), which ran alone at ``-j 6`` in
+14 minutes. The first draws of seeds 209, 72, 37, 66 and 233, and a bench
 and mutant run beside them, stopped with an error when the machine's disk
 filled, and were run again from the start. Only whole draws that ended are
 counted.
@@ -64,6 +65,21 @@ seed            windows  new  checked  markers
 76              72       2    282      0
 100             72       2    284      0
 117             72       2    286      0
+143             72       2    288      0
+155             72       2    290      0
+157             72       2    292      0
+167             72       2    294      0
+330             72       2    296      0
+10              72       1    297      0
+24              72       1    298      0
+40              72       1    299      0
+132             72       1    300      0
+166             72       1    301      0
+169             72       1    302      0
+175             72       1    303      0
+177             72       1    304      0
+218             72       1    305      0
+231             72       1    306      0
 ==============  =======  ===  =======  =======
 
 "new" counts the windows that no draw above it in the table checked, and
@@ -71,40 +87,42 @@ seed            windows  new  checked  markers
 checked, starting from the 183 of run 034. "markers" is the sign-off's
 count beyond the stock rules.
 
-Every draw's drc check passed. Together the 31 draws checked 286 of the
-306 windows that hold wires, with no marker beyond the stock rules. Each
-of the 25 new draws also reported between 27,769 and 31,640 markers of 11
-to 15 rules that the kit's stock blocks break too, which the sign-off does
-not judge. The map below is that of ``runs/drc_windows.py``. Rows run from
-the south edge (y in um at the left) and columns from the west edge. A
-``#`` is a checked window that holds wires, a ``.`` an unchecked one, and a
-blank a window that holds none, which the notch takes::
+Every draw's drc check passed. Together the 46 draws checked all 306 of
+the 306 windows that hold wires, with no marker beyond the stock rules, so
+no metal repair stage is needed. Each of the 40 draws of this run also
+reported between 27,769 and 32,282 markers of 11 to 15 rules that the
+kit's stock blocks break too, which the sign-off does not judge. The map
+below is that of ``runs/drc_windows.py`` after the last draw. Rows run
+from the south edge (y in um at the left) and columns from the west edge.
+A ``#`` is a checked window that holds wires, and a blank a window that
+holds none, which the notch takes::
 
-     137.09 ##.############
-     127.30 #.#############
+     137.09 ###############
+     127.30 ###############
      117.50 ###############
      107.71 ###############
-      97.92 ##.############
+      97.92 ###############
       88.13 ###############
       78.34 ########################
-      68.54 ##.#####################
+      68.54 ########################
       58.75 ########################
-      48.96 ##.#####################
+      48.96 ########################
       39.17 ########################
-      29.38 ##################.#####
-      19.58 ##.#########.####.##.###
-       9.79 #.####.###.#####..##.##.
-       0.00 ########.###.#########.#
+      29.38 ########################
+      19.58 ########################
+       9.79 ########################
+       0.00 ########################
 
-The 20 unchecked windows lie mostly along the south edge, over the row of
-256x64 memories, and in the west column over the 64x256 memories.
+The script printed "unchecked: 0 of 306 windows holding wires". After the
+first 25 draws, the 20 windows still open lay mostly along the south edge,
+over the row of 256x64 memories, and in the west column over the 64x256
+memories.
 
 Not done
 --------
 
-* The draws that check the other 20 windows. ``runs/drc_screen.py choose``
-  on the 133 screened seeds gives 15 more whole draws for them (seeds 143,
-  155, 157, 167, 330, 10, 24, 40, 132, 166, 169, 175, 177, 218 and 231).
+* The deck was run only in the sign-off's windows, never over the whole
+  GDS in one piece.
 * The count of checked windows rests on the same placement of each window
   from its clipped vias as in run 027, held to the number that each
   draw's note gives.
