@@ -184,7 +184,8 @@ new survivor came up.
 Mutants that make a run exceed its time limit are counted caught, as
 hung. In the default draw 23 mutants hung at 1 GHz and 9 at 850 MHz. The
 two draws ran side by side with every core of the machine busy, and the
-cause of the difference was not looked into.
+cause of the difference was not looked into here; run 039 found it in
+the order in which the check tries the runs (``runs/039-mutant-hangs.rst``).
 
 The bench figures did not move at either clock (5,263, 6,519 and 7,255
 update cycles at 1 GHz, and 5,339, 6,434 and 7,128 at 850 MHz), so

@@ -35,3 +35,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 036,function,256,,,,,,,,"case F1 of the sweep run expects the raised pair's own lowering once it is sent; the grade's bench, coverage, mutants (default draw, seeds 2 and 3) and gatesim pass at 1.000 ns; release 1.1's bench, coverage and three mutant draws as in run 028; make bench-late-serve fails F1 at both clocks"
 037,signoff,256,128.0,0.0,8.1,0,0,5354.6,38025,"release 1.4 (785e485): make signoff from a clean checkout gives SIGNOFF PASS with tsa (29), tsa-1.1 (30) and tsa-1ghz (30); routed DEFs identical to runs 026 and 033; own checks pass; --release passes for tsa-1.1 and tsa-1ghz (31 each)"
 038,drc,256,,,,,0,,,"whole-die DRC of the 1 GHz layout of run 033 continued: 40 more sign-off draws after run 034 (seeds chosen from 133 screened on this layout); 46 draws check all 306 windows holding wires; no marker beyond the stock rules"
+039,function,256,,,,,,,,"default mutant draw again at both clocks on an idle machine: 28/30 and 19/20 at each, hung 7 at 1 GHz and 23 at 850 MHz; the check tries the fastest run first, and a broken design outlasts its 12 s per run (bench runs on to its end or its 1 ms watchdog; the reference model loops without end on a frame that is not a partial permutation)"
