@@ -71,6 +71,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-grade-run || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 
 clean:

@@ -125,3 +125,22 @@ own-checks:
 	python3 checks/figures.py $(CHECKS_OUT) $(OWN_CHECK_NAMES) > $(CHECKS_OUT)/figures.tsv || status=1; \
 	cat $(CHECKS_OUT)/figures.tsv; \
 	exit $$status
+
+# power by part of each signed-off layout, from its sign-off run's folder, and the bounds of the recovery means
+POWER_OUT ?= $(BUILD)/power
+POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+POWER_LIMITS_tsa-1.1 := signoff/tsa.limits.toml
+POWER_LIMITS_tsa-1ghz := signoff/tsa-1ghz.limits.toml
+POWER_LAYOUTS := tsa-1.1 tsa-1ghz
+
+.PHONY: power-breakdown $(addprefix power-breakdown-,$(POWER_LAYOUTS))
+
+power-breakdown: $(addprefix power-breakdown-,$(POWER_LAYOUTS))
+
+power-breakdown-%: CHECKS_OUT = $(POWER_OUT)
+
+$(addprefix power-breakdown-,$(POWER_LAYOUTS)): power-breakdown-%:
+	$(call run_check,power_breakdown_$*,FLOW_HOME=$(FLOW_HOME) SIGNOFF_DIR=$(POWER_SIGNOFF_OUT)/$* \
+	LIMITS=$(POWER_LIMITS_$*) CLOCK_PORTS="clk csr_clk" SUPPLY_V=0.7 POWER_OUT=$(POWER_OUT)/$* \
+	POWER_RUN="$(OWN_CHECK_RUN)" checks/power_breakdown.sh)
+	@cat $(POWER_OUT)/$*/breakdown.rst
