@@ -162,6 +162,42 @@ straps may therefore drop 2.60% (18.2 mV). The block's figure rests on
 estimated power (61.3 mW on the workload at TT), since each 256x64 memory
 is taken at 2.0 mW and each 64x256 at 2.5 mW.
 
+Power for the chip's budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's power on the workload (``test=workload``, seed 1) at the
+typical corner, by part, as ``make power-breakdown`` splits the sign-off's
+figure of run 037 (run 040). It holds for release 1.1 and for the 1 GHz
+grade, whose layouts these are; release 1.5 changed neither.
+
+=============================================  ============  ============
+part, mW                                       850 MHz       1 GHz
+=============================================  ============  ============
+memories, their Liberty views on the workload  29.365        34.236
+memories, stated power that the sign-off adds  25.500        30.600
+clock tree, clock gates                        1.793         2.143
+flops                                          4.100         4.777
+hold buffers                                   0.018         0.028
+other logic cells                              0.518         0.571
+total (the sign-off's ``power_mw``)            61.295        72.355
+of it internal / switching / leakage           57.651 /      68.396 /
+                                               2.037 /       2.342 /
+                                               1.607         1.617
+leakage at SS (0.63 V, 100 C)                  1.995         2.022
+of it the standard cells                       0.448         0.475
+=============================================  ============  ============
+
+The memories' figure is the power that their Liberty views charge on the
+workload plus the stated power per instance (2.0 and 2.5 mW at 850 MHz,
+2.4 and 3.0 mW at 1 GHz) that the sign-off adds. The views do not say
+whether the two overlap, so the budget should take the sum. The memories
+have typical views only, so their leakage at 100 C is not known; the slow
+corner's figure takes their typical 1.547 mW. The standard cells draw
+6.430 mW at 850 MHz and 7.519 mW at 1 GHz, of which the clock tree, the
+clock gates and the flops' clock pins are 5.904 and 6.932 mW. No
+recovery was made: the four means of the plan were bounded at 0.108 and
+0.114 mW, under 2 % of the workload power (run 040).
+
 Clocks and port budgets
 -----------------------
 

@@ -31,6 +31,9 @@ documents.
 The 1 GHz speed grade is a second layout of release 1.2 with a shorter
 core clock. It is described in its own section below.
 
+Release 1.5 adds the power breakdown of both layouts and changes neither
+(section Power recovery).
+
 Level and parameters
 --------------------
 
@@ -454,6 +457,34 @@ constraints                                    ``constraints/``      ``constrain
 
 The update times are the cycle figures of seed 1 under Verification at the
 period of each grade. Their limit is the same 16,000 cycles in both.
+
+Power recovery (release 1.5)
+----------------------------
+
+Both released layouts were closed for timing alone, with LVT and SLVT
+cells, free upsizing in repair and about 1,700 hold buffers each. Release
+1.5 was planned to recover power from them by a scripted stage on each
+routed database, with the same RTL, outline, pins, clock tree and limits:
+downsizing and removing buffers by slack, removing hold buffers that a
+slower driver makes redundant, and LVT to RVT by slack. The clock network
+and every cell on a port path were left out, so that the published clock
+figures and each port's slack stay as released.
+
+The breakdown comes first. From the sign-off's power figure and its table
+of instances, on the workload's activity, the power of each part of the
+block is taken, with the leakage at SS and 100 C as the project's own
+figure. Each means gets an estimated saving from it. A means under 0.5 mW
+is left out, and a grade whose estimates add to less than 2 % of its
+workload power stops at the breakdown, with no new layout.
+
+Run 040 made the breakdown (``make power-breakdown``). Of the workload
+power, 61.3 mW at 850 MHz and 72.4 mW at 1 GHz, the memories take 54.9 and
+64.8 mW (their Liberty views' power plus the stated power that the sign-off
+adds), and the standard cells 6.4 and 7.5 mW, of which 5.9 and 6.9 mW is
+the clock network with the flops' clock pins. The four means together were
+bounded at 0.108 and 0.114 mW, under 2 %, so both grades stopped at the
+breakdown. Releases 1.1 and the 1 GHz grade stay as released. The
+breakdown is in the integration notes.
 
 Floorplan
 ---------
