@@ -7,8 +7,11 @@ specification, and the test or run that covers it. Rows R1 to R11 come from
 the first review, S1 to S5 from a second reading of the plan, Q1 to Q5 from
 the review of the release sweep, F1 to F8 from a reading of the changed
 specification alone against the requirements, G1 to G5 from the review
-of the 1 GHz grade against its budgets and the project's run records, and G6
-from the grade's first whole sign-off.
+of the 1 GHz grade against its budgets and the project's run records, G6
+from the grade's first whole sign-off, and P1 to P5 from the review of the
+power recovery plan of release 1.5. That plan put the breakdown first, and
+the breakdown (run 040) stopped both grades there, so no recovered layout
+exists and rows P2 to P5 guard a stage that was not built.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +288,57 @@ from the grade's first whole sign-off.
      - ``test=sweep`` at seeds 1 to 8 at 1.176 and 1.000 ns, and
        ``make bench-late-serve``, whose design with whole-frame turns fails
        F1 at both periods (run 036)
+   * - P1
+     - A threshold-voltage swap saves nothing at the power corner: at TT
+       the kit's LVT cells leak about 1.4 nW a buffer, so even 39,021 cells
+       leak about 0.05 mW of 61.3 mW, and a goal of "at most the measured
+       power" passes whatever is saved.
+     - high
+     - The breakdown comes first. Each means gets an estimated saving in mW
+       before any layout work, a means under 0.5 mW is left out, a grade
+       whose estimates add to less than 2 % of its workload power stops at
+       the breakdown, and the leakage at SS and 100 C is reported as the
+       project's own figure.
+     - ``make power-breakdown`` on run 037's sign-off folders (run 040):
+       LVT to RVT bounded at 0.052 and 0.064 mW, all four means at 0.108
+       and 0.114 mW, so both grades stop; standard-cell leakage 0.448 and
+       0.475 mW at SS and 100 C
+   * - P2
+     - The slack floors were read on the stage's own extraction, which
+       differed from the sign-off's timing by up to 18 ps in setup and
+       1.2 ps in hold on the released layouts.
+     - medium
+     - The floors are goals of the new configurations (setup_slack_ns at
+       least 0.025, hold_slack_ns at least 0.005), and the stop test reads
+       the sign-off's timing of the recovered database.
+     - not exercised: no recovery stage was built, as both grades stopped
+       at the breakdown (run 040)
+   * - P3
+     - An ``xbar_cfg`` path recovered to +25 ps reads -9 ps under the
+       hand-off constraints, which read the outputs 6 to 34 ps worse than
+       the sign-off.
+     - medium
+     - Cells on paths to and from ports are left out of every means, so each
+       port keeps its released slack.
+     - the breakdown marks every cell that combinational logic joins to a
+       port and leaves it out of the estimates (run 040); the released
+       layouts are unchanged
+   * - P4
+     - Removing one hold buffer behind a stream input moves its hold arc by
+       11 to 15 ps at FF, so recovered views would fail the released
+       configurations' comparison within 1 % or 0.5 ps.
+     - low
+     - Recovered views are committed under names of their own, with rebuilt
+       entries in the new configurations.
+     - not exercised: no recovered view exists; the released views and
+       configurations are unchanged, and run 041 rebuilt them and passed
+       their ``rebuilt`` checks
+   * - P5
+     - A new clock tree fails the frozen clock tree check and moves the
+       published insertion delays, every hand-off port delay and the
+       memories' clock lead.
+     - low
+     - The clock tree, its gates and buffers and the flops' clock arrival
+       are left out of this release.
+     - the estimates leave the clock network out, and the flops' swap to
+       RVT (0.290 and 0.315 mW) is given for comparison only (run 040)

@@ -138,7 +138,10 @@ arrival out of the release. What the means may change is the hold buffers
 and other logic off the port paths: 0.008 + 0.356 = 0.364 mW at 850 MHz
 and 0.008 + 0.377 = 0.385 mW at 1 GHz. That is 0.59 % and 0.53 % of the
 workload power, if every one of those cells drew nothing at all. 2 % of
-the workload power is 1.226 mW and 1.447 mW.
+the workload power is 1.226 mW and 1.447 mW. Of the standard cells' power,
+only the clock network's is large enough to reach 2 %, and the release
+leaves it alone: changing it needs more clock gating in the RTL or a new
+clock tree, each a release of its own with new views.
 
 Leakage at the slow corner, for the chip's thermal budget: the standard
 cells leak 0.448 mW (850 MHz) and 0.475 mW (1 GHz) at 0.63 V and 100 C,
