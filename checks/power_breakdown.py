@@ -189,18 +189,20 @@ def main():
     order = ["memories, their Liberty under the workload", "memories, stated power added by the sign-off",
              "clock tree buffers and inverters", "clock gates", "flops", "hold buffers, on port paths",
              "hold buffers, off port paths", "other logic cells, on port paths", "other logic cells, off port paths"]
-    parts["memories, stated power added by the sign-off"] = [0, stated_mw / 1e3, 0.0, 0.0, 0.0]
+    # The stated memory power is the sign-off's addition to the total alone, outside its internal, switching and
+    # leakage figures.
     for label in order:
+        if label.startswith("memories, stated"):
+            table.append((label, "", "", "", "", f"{stated_mw:.3f}", ""))
+            continue
         if label not in parts:
             parts[label] = [0, 0.0, 0.0, 0.0, 0.0]
         count, internal, switching, leakage, slow_leakage = parts[label]
-        cells = "–" if label.startswith("memories, stated") else f"{count:,}"
-        table.append((label, cells, f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}", f"{leakage * 1e3:.3f}",
-                      f"{(internal + switching + leakage) * 1e3:.3f}",
-                      "" if label.startswith("memories, stated") else f"{slow_leakage * 1e3:.3f}"))
-    total = [sum(parts[label][i] for label in order) for i in range(5)]
+        table.append((label, f"{count:,}", f"{internal * 1e3:.3f}", f"{switching * 1e3:.3f}", f"{leakage * 1e3:.3f}",
+                      f"{(internal + switching + leakage) * 1e3:.3f}", f"{slow_leakage * 1e3:.3f}"))
+    total = [sum(parts[label][i] for label in order if label in parts) for i in range(5)]
     table.append(("total", f"{total[0]:,}", f"{total[1] * 1e3:.3f}", f"{total[2] * 1e3:.3f}",
-                  f"{total[3] * 1e3:.3f}", f"{sum(total[1:4]) * 1e3:.3f}", f"{total[4] * 1e3:.3f}"))
+                  f"{total[3] * 1e3:.3f}", f"{sum(total[1:4]) * 1e3 + stated_mw:.3f}", f"{total[4] * 1e3:.3f}"))
     lines += rst_table(header, table)
     lines.append("")
     tree = sum(parts["clock tree buffers and inverters"][1:4]) * 1e3
