@@ -180,8 +180,8 @@ flops                                          4.100         4.777
 hold buffers                                   0.018         0.028
 other logic cells                              0.518         0.571
 total (the sign-off's ``power_mw``)            61.295        72.355
-of it internal / switching / leakage           57.651 /      68.396 /
-                                               2.037 /       2.342 /
+of it by the Liberty views: internal /         32.151 /      37.796 /
+switching / leakage                            2.037 /       2.342 /
                                                1.607         1.617
 leakage at SS (0.63 V, 100 C)                  1.995         2.022
 of it the standard cells                       0.448         0.475

@@ -60,7 +60,11 @@ Breakdown
 The tables below are taken from ``build/power-037/<layout>/breakdown.rst``,
 which ``checks/power_breakdown.py`` writes. All figures are in mW on the
 workload at the typical corner (0.7 V, 25 C), apart from the last column,
-which is the leakage at the slow corner. "Port paths" are the cells that a
+which is the leakage at the slow corner. The stated memory power counts in
+the sign-off's total only, not in its internal, switching and leakage
+figures, and so it does here. (The script of commit ``8c8f670`` put it in
+the internal column; commit ``103b368`` moved it out, and its output
+on the same rows is the table below.) "Port paths" are the cells that a
 chain of combinational cells joins to an input port other than a clock, or
 to an output port. "Hold buffers" are the buffers that hold repair
 inserted, found by their names.
@@ -71,7 +75,7 @@ inserted, found by their names.
 part                                        cells   internal  switching  leakage  total   leakage at SS
 ==========================================  ======  ========  =========  =======  ======  =============
 memories, their Liberty under the workload  12      27.491    0.328      1.547    29.365  1.547
-memories, stated power added by sign-off    --      25.500    0.000      0.000    25.500  --
+memories, stated power added by sign-off    --      --        --         --       25.500  --
 clock tree buffers and inverters            168     0.465     1.322      0.001    1.788   0.007
 clock gates                                 9       0.004     0.000      0.000    0.005   0.000
 flops                                       5,701   4.056     0.029      0.016    4.100   0.146
@@ -79,7 +83,7 @@ hold buffers on port paths                  58      0.009     0.002      0.000  
 hold buffers off port paths                 1,737   0.004     0.002      0.002    0.008   0.014
 other logic cells on port paths             4,692   0.039     0.113      0.009    0.162   0.063
 other logic cells off port paths            26,656  0.083     0.241      0.032    0.356   0.218
-total                                       39,033  57.651    2.037      1.607    61.295  1.995
+total                                       39,033  32.151    2.037      1.607    61.295  1.995
 ==========================================  ======  ========  =========  =======  ======  =============
 
 1 GHz grade:
@@ -88,7 +92,7 @@ total                                       39,033  57.651    2.037      1.607  
 part                                        cells   internal  switching  leakage  total   leakage at SS
 ==========================================  ======  ========  =========  =======  ======  =============
 memories, their Liberty under the workload  12      32.326    0.364      1.547    34.236  1.547
-memories, stated power added by sign-off    --      30.600    0.000      0.000    30.600  --
+memories, stated power added by sign-off    --      --        --         --       30.600  --
 clock tree buffers and inverters            180     0.580     1.557      0.001    2.138   0.007
 clock gates                                 9       0.005     0.000      0.000    0.005   0.000
 flops                                       5,701   4.729     0.033      0.016    4.777   0.145
@@ -96,7 +100,7 @@ hold buffers on port paths                  112     0.016     0.003      0.000  
 hold buffers off port paths                 1,643   0.004     0.002      0.002    0.008   0.013
 other logic cells on port paths             4,628   0.050     0.134      0.009    0.194   0.063
 other logic cells off port paths            25,752  0.086     0.248      0.042    0.377   0.246
-total                                       38,037  68.396    2.342      1.617    72.355  2.022
+total                                       38,037  37.796    2.342      1.617    72.355  2.022
 ==========================================  ======  ========  =========  =======  ======  =============
 
 The clock network, with the flops' clock pins taken alone: every other
@@ -122,11 +126,12 @@ What the breakdown shows
 
 The plan took the workload power as the memories' stated power (25.5 and
 30.6 mW) plus about 36 and 42 mW of logic. The sign-off's ``power_mw``
-holds the memories twice, in a sense: it has the power that their Liberty
-views charge under the workload (29.365 and 34.236 mW, 27.5 and 32.3 mW of
-it internal) and then adds the stated power of each instance
-(``[power.macro_mw]`` of the limits). Neither the memory views nor
-the limits say whether the two overlap, and this record does not either. The standard cells draw only:
+holds two figures for the memories: the power that their Liberty views
+charge under the workload (29.365 and 34.236 mW, 27.5 and 32.3 mW of it
+internal), and the stated power of each instance (``[power.macro_mw]`` of
+the limits), which it adds. Neither the memory views nor the limits say
+whether the two overlap, and this record does not either. The standard
+cells draw only:
 
 * 850 MHz: 61.295 - 29.365 - 25.500 = 6.430 mW, of which the clock network
   is 5.904 mW;
@@ -176,9 +181,9 @@ the means may change counts as changeable.
   workload.
 * LVT to RVT by slack. Each of those cells and hold buffers takes the RVT
   cell of the same name, in a trial. 28,393 cells: 35.7948 - 35.7430 =
-  0.0518 mW; 27,395 at 1 GHz: 0.0638 mW. At the typical corner their whole
-  leakage is 0.034 and 0.044 mW, so most of the saving comes from internal
-  power.
+  0.0518 mW; 27,395 at 1 GHz: 0.0638 mW. Their whole leakage at the
+  typical corner, 0.034 and 0.044 mW, bounds the part of the saving that
+  comes from leakage; the rest comes from internal and switching power.
 
 ====================================  ============  ============
 means                                 850 MHz       1 GHz
@@ -192,8 +197,9 @@ share of the workload power           0.18 %        0.16 %
 2 % of the workload power             1.226 mW      1.447 mW
 ====================================  ============  ============
 
-For comparison only, since the flops are outside the release (their
-threshold moves their clock pin's load and so the clock arrival): all
+For comparison only, since the flops are outside the release (the RVT
+scan flop's clock pin has 3 % less capacitance than the LVT one's, 0.477
+against 0.492 fF at TT, which moves the clock arrival): all
 5,701 flops at RVT would save 0.290 mW at 850 MHz and 0.315 mW at 1 GHz.
 
 Decision
@@ -211,9 +217,9 @@ The block's power for the chip's budget is in the integration notes.
 Not done
 --------
 
-* No slack was read. The bounds take every cell as changeable, so they are
-  above anything that a recovery at +25 ps setup and +5 ps hold could
-  reach.
+* No slack was read. The bounds take every cell as changeable, so that
+  they lie above what a recovery held at +25 ps setup and +5 ps hold could
+  reach; no recovery was tried to confirm it.
 * The trials swap cells in the timing tool only, with the parasitics of
   the released wires. A real swap would move wires a little.
 * Glitches are not counted, as in the sign-off's power figure.

@@ -34,7 +34,10 @@ layouts. The twelve bench runs took 30.7 s in ``tsa``'s bench check,
 The power breakdown of both layouts, from this run's own sign-off folders,
 passed every comparison with the sign-off's table and groups. Its tables
 (``build/power/<layout>/breakdown.rst``) and the rows of each instance are
-byte for byte those of run 040, which read run 037's folders::
+byte for byte those of run 040, which read run 037's folders, both made by
+the scripts of the release commit. (Commit ``103b368`` later moved the stated
+memory power out of the table's internal column, and changed nothing
+else.)::
 
    PASS power_breakdown power_mw 61.2948 (sign-off 61.2948)
    FIGURE estimates_total_mw 0.1082
