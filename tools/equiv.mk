@@ -3,6 +3,9 @@ EQUIV_OUT ?= $(BUILD)/equiv
 EQUIV_DIR = $(EQUIV_OUT)/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_THREADS ?= 8
 EQUIV_WALL ?= 300
+# Synthesis with inferred clock gates writes hints that hold its stages and lead the check through each gate, which
+# it then proves as an enable; the key for that changes nothing with these hints, and the check refuses such a key.
+EQUIV_HINTS ?= $(if $(CLOCK_GATING),$(FLOW_OUT)/1_synth.hints,$(FLOW_OUT)/1_synth.stages)
 
 # reference from the RTL, and the check against it
 EQUIV_REF_RUN = gatesyn ref --threads $(EQUIV_THREADS) --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out
@@ -31,7 +34,7 @@ equiv: $(EQUIV_NETLIST) $(FLOW_OUT)/1_synth.v
 	@grep -q '^ wire \[15:0\] scan_out;$$' $(EQUIV_DIR)/in/net.v && ! grep -q '^ *scan_out[,)]' $(EQUIV_DIR)/in/net.v \
 	  || (echo "FAIL equiv: scan_out is still a port of $(EQUIV_DIR)/in/net.v"; exit 1)
 
-	@cp -r $(FLOW_OUT)/1_synth.stages $(EQUIV_DIR)/in/stages
+	@cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	@{ cat tools/equiv.yaml; \
 	  echo "liberty_files: [$(EQUIV_LIBERTY)]"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
