@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/grade.mk
+include flow/r16.mk
 include eco/eco.mk
 include tb/tb.mk
 include checks/checks.mk
@@ -13,11 +14,12 @@ include formal/formal.mk
 SIGNOFF_CONFIG := signoff/tsa.toml
 SIGNOFF_ECO_CONFIG := signoff/tsa-1.1.toml
 SIGNOFF_GRADE_CONFIG := signoff/tsa-1ghz.toml
+SIGNOFF_R16_CONFIG := signoff/tsa-1.6.toml
 SIGNOFF_OUT := build/signoff
 CI_OUT := build/ci
-CI_STEPS := ci-function ci-eco-config ci-grade-function bench-late-serve check_floorplan equiv ci-early
+CI_STEPS := ci-function ci-eco-config ci-r16-config ci-grade-function bench-late-serve check_floorplan equiv ci-early
 
-.PHONY: ci ci-function ci-eco-config ci-grade-function ci-early signoff signoff-run signoff-eco-run signoff-grade-run \
+.PHONY: ci ci-function ci-eco-config ci-r16-config ci-grade-function ci-early signoff signoff-run signoff-eco-run signoff-grade-run \
 	eco-own-checks grade-own-checks grade-handoff handoff clean
 
 # landing checks, each run even after a failure
@@ -36,6 +38,10 @@ ci-function:
 ci-eco-config:
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock --out $(CI_OUT)/eco-lock
 
+# release 1.6's configuration against the locked limits
+ci-r16-config:
+	signoff run $(SIGNOFF_R16_CONFIG) --only lock --out $(CI_OUT)/r16-lock
+
 # the 1 GHz grade's configuration, and the bench at its clock
 ci-grade-function:
 	signoff run $(SIGNOFF_GRADE_CONFIG) --only lock,design,bench -j 8 --out $(CI_OUT)/grade-function
@@ -50,7 +56,7 @@ handoff: eco-handoff
 grade-handoff:
 	$(MAKE) --no-print-directory $(GRADE_SETTINGS) gds views compare_views image
 
-# full rebuild and sign-off of release 1.0 and of its repair
+# full rebuild and sign-off of release 1.0 and of its repair; release 1.6's is in flow/r16.mk
 signoff-run: gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tsa
 
@@ -71,6 +77,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-grade-run || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-r16-run || status=1; \
+	$(MAKE) --no-print-directory r16-own-checks || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 

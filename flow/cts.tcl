@@ -190,6 +190,31 @@ dict for {hook_name insts} $hooks {
     -buffer_name [$hook_driver getName]_memories -net_name ${hook_name}_memories
   puts "cts: [join [lmap inst $insts {$inst getName}] {, }] on a copy of [$hook_driver getName], fed from [$feed getName]"
 }
+
+# long wires to the memories' own buffers
+# A copy buffer feeds the memories of its hook over wires of up to some 80 um, and one of them reached 72 ps of slew at
+# SS against the tree's 70 ps target. A buffer halfway splits each wire longer than the limit; it moves only that
+# memory's clock, which leads the registers by 30 to 60 ps within its window of 0 to 100 ps.
+if {$::env(CTS_MEMORY_MAX_WIRE) ne ""} {
+  set limit [expr {$::env(CTS_MEMORY_MAX_WIRE) * $dbu}]
+  foreach entry $memory_clocks {
+    set inst [lindex $entry 0]
+    set name [string map {. _} [$inst getName]]
+    set buffer [[driver [[$inst findITerm clk] getNet]] getInst]
+    set source [[driver [[$buffer findITerm A] getNet]] getInst]
+    lassign [$buffer getLocation] x y
+    lassign [$source getLocation] source_x source_y
+    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    if {$distance > $limit} {
+      set mid_x [expr {($x + $source_x) / 2.0 / $dbu}]
+      set mid_y [expr {($y + $source_y) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+        -location [list $mid_x $mid_y] -buffer_name ${name}_clock_split -net_name ${name}_clock_split
+      puts [format "cts: the wire of %.1f um to %s split by a buffer at (%.1f, %.1f) um" \
+        [expr {double($distance) / $dbu}] [$buffer getName] $mid_x $mid_y]
+    }
+  }
+}
 detailed_placement
 
 # both modes at the slow and the fast corner, the memories' typical view in both

@@ -16,6 +16,7 @@ PLACE_DENSITY ?= 0.5
 CTS_MAX_SKEW ?= 40
 CTS_MAX_SLEW ?= 70
 CTS_MAX_WIRE ?=
+CTS_MEMORY_MAX_WIRE ?=
 SETUP_MARGIN ?= 15
 HOLD_MARGIN ?= 8
 ECO_SEED ?= 1
@@ -24,6 +25,16 @@ ECO_INPUT ?= $(FLOW_OUT)/5_2_route.odb
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 3
 LAYOUT_PYTHON ?= python3
+# clock gates inferred by synthesis: off unless a layout sets CLOCK_GATING
+CLOCK_GATING ?=
+CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_L
+CLOCK_GATE_MIN_BITS ?= 8
+CLOCK_GATE_MAX_BITS ?= 32
+CLOCK_GATE_EXCEPT_MODULES ?= u_csr_cdc
+CLOCK_GATE_STATIC_INPUTS ?= rst_n clk csr_rst_n csr_clk scan_mode clk
+GATING_REFERENCE ?= $(BUILD)/flow/1_synth.v
+# scan chains that begin and end on flops outside every clock gate: off unless a layout sets it
+SCAN_UNGATED_ENDS ?=
 
 export FLOW_HOME DESIGN THREADS KIT_DIR SDC_FILE SHIFT_SDC
 export FLOW_DIR := flow
@@ -51,11 +62,14 @@ $(STAMPS)/$(1).settings: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNCHRONISERS)))
+GATING_SETTINGS = $(if $(CLOCK_GATING), gating $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(CLOCK_GATE_STATIC_INPUTS))
+$(eval $(call stage_settings,synth,$(DESIGN) $(RTL_FILES) $(SYNTH_EFFORT) $(SYNCHRONISERS)$(GATING_SETTINGS)))
+$(eval $(call stage_settings,gating,$(CLOCK_GATE_EXCEPT_MODULES)))
+$(eval $(call stage_settings,stitch,$(if $(SCAN_UNGATED_ENDS),ungated ends)))
 $(eval $(call stage_settings,floorplan,$(DIE_HEIGHT) $(VIEW_CHANNEL) $(COLUMN_CHANNEL) $(MACRO_ROWS_HALO)))
 $(eval $(call stage_settings,place,$(PLACE_DENSITY)))
 $(eval $(call stage_settings,timing-eco,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
-$(eval $(call stage_settings,cts,$(strip $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(filter-out M1,$(ROUTE_BOTTOM_LAYER)) $(CTS_MAX_WIRE))))
+$(eval $(call stage_settings,cts,$(strip $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(filter-out M1,$(ROUTE_BOTTOM_LAYER)) $(CTS_MAX_WIRE) $(CTS_MEMORY_MAX_WIRE))))
 
 KIT_FILES := $(KIT_DIR)/tech_m7.lef $(KIT_DIR)/setRC.tcl $(KIT_DIR)/tracks.tcl $(KIT_DIR)/routing_layers.tcl
 KIT_INPUTS := $(call sums,flow/kit.tcl $(KIT_FILES))
@@ -67,14 +81,24 @@ $(KIT_FILES) &: $(call sums,flow/layers.tcl)
 	@mkdir -p $(LOGS)
 	tclsh flow/layers.tcl > $(LOGS)/0_setup.log
 
+# registers kept out of inferred clock gates, found on the netlist synthesised without them
+$(FLOW_OUT)/1_synth.except: $(call sums,$(GATING_REFERENCE) flow/gating_except.tcl $(SDC_FILE)) $(STAMPS)/gating.settings $(KIT_INPUTS)
+	@mkdir -p $(LOGS)
+	GATING_REFERENCE=$(GATING_REFERENCE) GATING_EXCEPT_MODULES="$(CLOCK_GATE_EXCEPT_MODULES)" RESULT_LIST=$@ \
+	$(CHECK_RUN) flow/gating_except.tcl > $(LOGS)/1_except.log 2>&1 || (tail -20 $(LOGS)/1_except.log; exit 1)
+	@grep '^gating_except:' $(LOGS)/1_except.log
+
 # synthesis
 synth: $(FLOW_OUT)/1_synth.v
 
-$(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth.synchronisers &: $(call sums,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl) $(STAMPS)/synth.settings $(KIT_INPUTS)
+$(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth.synchronisers &: $(call sums,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl \
+	$(if $(CLOCK_GATING),$(FLOW_OUT)/1_synth.except)) $(STAMPS)/synth.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/synth
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS)/synth \
 	SYNTH_SYNCHRONISERS=$(FLOW_OUT)/1_synth.synchronisers SYNCHRONISERS="$(SYNCHRONISERS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_STAGES=$(FLOW_OUT)/1_synth.stages \
+	$(if $(CLOCK_GATING),CLOCK_GATING=1 CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) CLOCK_GATE_STATIC_INPUTS="$(CLOCK_GATE_STATIC_INPUTS)" CLOCK_GATE_EXCEPT=$(FLOW_OUT)/1_synth.except SYNTH_HINTS=$(FLOW_OUT)/1_synth.hints) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 
@@ -120,9 +144,10 @@ $(FLOW_OUT)/4_1_global.odb: $(call sums,$(FLOW_OUT)/3_pdn.odb flow/place.tcl $(S
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/place.tcl > $(LOGS)/4_1_global.log 2>&1 || (tail -20 $(LOGS)/4_1_global.log; exit 1)
 
-$(FLOW_OUT)/4_2_stitch.odb $(FLOW_OUT)/scan_chains.tsv &: $(call sums,$(FLOW_OUT)/4_1_global.odb $(FLOW_OUT)/1_synth.synchronisers flow/scan.tcl) $(KIT_INPUTS)
+$(FLOW_OUT)/4_2_stitch.odb $(FLOW_OUT)/scan_chains.tsv &: $(call sums,$(FLOW_OUT)/4_1_global.odb $(FLOW_OUT)/1_synth.synchronisers flow/scan.tcl) $(STAMPS)/stitch.settings $(KIT_INPUTS)
 	@mkdir -p $(LOGS) $(REPORTS)/place
 	INPUT_ODB=$(FLOW_OUT)/4_1_global.odb SCAN_STEP=stitch SYNTH_SYNCHRONISERS=$(FLOW_OUT)/1_synth.synchronisers \
+	SCAN_UNGATED_ENDS=$(SCAN_UNGATED_ENDS) \
 	SCAN_CHAINS=$(FLOW_OUT)/scan_chains.tsv RESULT_ODB=$(FLOW_OUT)/4_2_stitch.odb RESULT_DEF=$(FLOW_OUT)/4_2_stitch.def \
 	RESULT_NETLIST=$(FLOW_OUT)/4_2_stitch.v \
 	$(PNR_RUN) flow/scan.tcl > $(LOGS)/4_2_stitch.log 2>&1 || (tail -20 $(LOGS)/4_2_stitch.log; exit 1)
@@ -145,6 +170,7 @@ $(FLOW_OUT)/5_1_cts.odb: $(call sums,$(FLOW_OUT)/4_3_place.odb flow/cts.tcl flow
 	@mkdir -p $(LOGS) $(REPORTS)/cts
 	INPUT_ODB=$(FLOW_OUT)/4_3_place.odb REPORT_PREFIX=$(REPORTS)/cts/5_1_cts \
 	CTS_TREE_OPTIONS="$(CTS_TREE_OPTIONS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) CTS_MAX_WIRE=$(CTS_MAX_WIRE) \
+	CTS_MEMORY_MAX_WIRE=$(CTS_MEMORY_MAX_WIRE) \
 	RESULT_ODB=$@ RESULT_DEF=$(@:.odb=.def) RESULT_NETLIST=$(@:.odb=.v) \
 	$(PNR_RUN) flow/cts.tcl > $(LOGS)/5_1_cts.log 2>&1 || (tail -20 $(LOGS)/5_1_cts.log; exit 1)
 

@@ -61,6 +61,47 @@ if {$::env(SCAN_STEP) eq "swap"} {
     incr swapped
   }
   puts "scan: $swapped flops swapped for scan flops, $kept synchroniser flops kept"
+
+  # test enables of the clock gates that synthesis inferred, which it ties low, taken to scan_en as the RTL's own
+  # gates have theirs, so that every flop shifts in scan mode
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net eq $scan_en} {
+      continue
+    }
+    set driver NULL
+    if {$net ne "NULL"} {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+      error "scan: the test enable of [$inst getName] is neither scan_en nor tied low"
+    }
+    $iterm disconnect
+    $iterm connect $scan_en
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr tied
+  }
+  if {$tied} {
+    puts "scan: $tied inferred clock gates take their test enable from scan_en"
+  }
 }
 
 if {$::env(SCAN_STEP) eq "stitch"} {
@@ -140,6 +181,91 @@ if {$::env(SCAN_STEP) eq "stitch"} {
     lappend chains [lrange $core_order $first $last]
   }
   lappend chains [band_order $csr_flops $band]
+
+  # chain ends outside every clock gate, where a layout asks for it
+  # The first flop of a chain captures from scan_in and the last launches to scan_out, so both are port registers,
+  # which keep the arrival of the ungated tree. The nearest ungated flop in the order takes each end's place.
+  proc behind_gate {inst} {
+    set net [term_net $inst CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        return 0
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "scan: the clock of [$inst getName] has no driver"
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      set net [term_net $driver A]
+      if {$net eq "NULL"} {
+        error "scan: the clock of [$inst getName] passes [$driver getName], which has no input A"
+      }
+    }
+    error "scan: the clock of [$inst getName] was not traced to its port"
+  }
+  if {$::env(SCAN_UNGATED_ENDS) ne ""} {
+    # ends in chain order, each a chain, its first or last place and the place's flop
+    set ends {}
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+      lappend ends [list $chain 0] [list $chain end]
+    }
+    set taken [dict create]
+    foreach entry $ends {
+      lassign $entry chain place
+      dict set taken [[lindex $chains $chain $place] getName] 1
+    }
+    set moved 0
+    foreach entry $ends {
+      lassign $entry chain place
+      set flop [lindex $chains $chain $place]
+      if {![behind_gate $flop]} {
+        continue
+      }
+      # the ungated flop nearest to the gated end, from any chain of the same clock, that is no end itself
+      lassign [$flop getLocation] x y
+      set best ""
+      set best_distance 0
+      set pool [expr {$chain == 15 ? {15} : [lsearch -all -inline -not [lsearch -all $chains *] 15]}]
+      foreach other $pool {
+        set members [lindex $chains $other]
+        for {set index 0} {$index < [llength $members]} {incr index} {
+          set candidate [lindex $members $index]
+          if {[dict exists $taken [$candidate getName]] || [behind_gate $candidate]} {
+            continue
+          }
+          lassign [$candidate getLocation] cx cy
+          set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [list $other $index]
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} {
+        error "scan: no flop outside the clock gates is left for an end of chain $chain"
+      }
+      lassign $best other index
+      set candidate [lindex $chains $other $index]
+      lset chains $other [lreplace [lindex $chains $other] $index $index]
+      set members [lindex $chains $chain]
+      if {$place eq "end"} {
+        lappend members $candidate
+      } else {
+        set members [linsert $members 0 $candidate]
+      }
+      lset chains $chain $members
+      dict set taken [$candidate getName] 1
+      incr moved
+    }
+    puts "scan: $moved chain ends taken from the nearest flop outside the clock gates"
+  }
 
   # stitch from scan_in to scan_out
   # The RTL ties each scan_out low, so the tie cell is taken off and a buffer drives the port from the last flop.
