@@ -28,6 +28,8 @@ CLOCK_MEMORY_OFFSET := -100:0
 # The slew target that the flow builds the clock trees to is a limit only where a layout sets it. Released layouts,
 # built before the check, show the figure alone.
 CLOCK_SLEW_LIMIT ?=
+# Port registers within this many ps of the flops' mean arrival, where a layout sets it; else the figure alone.
+CLOCK_PORT_OFFSET ?=
 
 OWN_CHECK_NAMES := scan_shift xprop utilization slvt_share grid_tracks upper_layers clock_trees_func clock_trees_shift \
 	abstract_match
@@ -114,7 +116,7 @@ check-clock-trees-func check-clock-trees-shift: check-clock-trees-%:
 	$(call run_check,clock_trees_$*,$(LAYOUT_CHECK_ENV) FINAL_DEF=$(FINAL_DEF) CLOCK_MODE=$* \
 	CLOCK_SDC=$(dir $(SDC_FILE))$*.sdc CLOCK_RULES=$(CLOCK_RULES) CLOCK_SPEF=$(CLOCK_SPEF) \
 	CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MEMORY_OFFSET=$(CLOCK_MEMORY_OFFSET) \
-	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(OWN_CHECK_RUN) checks/clock_trees.tcl)
+	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_PORT_OFFSET=$(CLOCK_PORT_OFFSET) $(OWN_CHECK_RUN) checks/clock_trees.tcl)
 
 # every check, whatever the others give, then the table of figures
 own-checks:
@@ -131,7 +133,8 @@ POWER_OUT ?= $(BUILD)/power
 POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 POWER_LIMITS_tsa-1.1 := signoff/tsa.limits.toml
 POWER_LIMITS_tsa-1ghz := signoff/tsa-1ghz.limits.toml
-POWER_LAYOUTS := tsa-1.1 tsa-1ghz
+POWER_LIMITS_tsa-1.6 := signoff/tsa.limits.toml
+POWER_LAYOUTS := tsa-1.1 tsa-1ghz tsa-1.6
 
 .PHONY: power-breakdown $(addprefix power-breakdown-,$(POWER_LAYOUTS))
 

@@ -158,6 +158,76 @@ proc held_gate {pin} {
   return ""
 }
 
+# the clock gate nearest to a clock pin on its way from the port, inferred or instantiated, empty for a free flop
+proc nearest_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# flops that capture from a functional input port or launch to an output port through logic alone, scan ports
+# included, found on the netlist of the layout
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in {clk csr_clk rst_n csr_rst_n scan_en scan_mode}} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
+          dict set found [$inst getName] $name
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|DHL|DLL|TIE)} $master]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            if {[$other getSigType] eq "SIGNAL"} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -178,6 +248,9 @@ proc figure {name value {limit ""} {low ""} {high ""}} {
 
 # insertion and skew at the flops, gated ones included, and memory offsets from the flops' mean
 set failed 0
+set port_limit $::env(CLOCK_PORT_OFFSET)
+set port_flops [expr {$mode eq "func" ? [port_registers] : {}}]
+puts "clock_trees: [dict size $port_flops] port registers"
 foreach clock_name {clk csr_clk} {
   foreach corner {slow fast} {
     set prefix clock_${mode}_${corner}_${clock_name}
@@ -207,6 +280,76 @@ foreach clock_name {clk csr_clk} {
     figure ${prefix}_insertion_mean_ps $flop_mean
     figure ${prefix}_insertion_max_ps $latest
     figure ${prefix}_flop_skew_ps [expr {$latest - $earliest}] "<=$skew_limit" "" $skew_limit
+
+    # flops behind each clock gate against the free ones, by the mean of each gate's flops
+    set free {}
+    set by_gate [dict create]
+    foreach pin $flops($clock_name) {
+      set arrival [late_arrival $pin $clock_name $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      set gate [nearest_gate $pin]
+      if {$gate eq ""} {
+        lappend free $arrival
+      } else {
+        dict lappend by_gate $gate $arrival
+      }
+    }
+    puts "FIGURE ${prefix}_gates [dict size $by_gate]"
+    puts "PASS ${prefix}_gates"
+    puts "FIGURE ${prefix}_free_flops [llength $free]"
+    puts "PASS ${prefix}_free_flops"
+    if {[dict size $by_gate] && [llength $free]} {
+      set free_mean [mean $free]
+      set gate_offsets {}
+      dict for {gate arrivals} $by_gate {
+        lappend gate_offsets [list [expr {[mean $arrivals] - $free_mean}] $gate]
+      }
+      set gate_offsets [lsort -real -index 0 $gate_offsets]
+      figure ${prefix}_free_mean_ps $free_mean
+      foreach {end entry} [list min [lindex $gate_offsets 0] max [lindex $gate_offsets end]] {
+        lassign $entry offset gate
+        puts [format "clock_trees: %s gate offset at the %s corner %.1f ps, %s" $end $corner $offset $gate]
+        figure ${prefix}_gate_offset_${end}_ps $offset "-${skew_limit}..$skew_limit" -$skew_limit $skew_limit
+      }
+    }
+
+    # port registers against the mean of all flops, in the functional mode
+    if {$mode eq "func"} {
+      set offsets {}
+      set by_instance [dict create]
+      foreach pin $flops($clock_name) {
+        dict set by_instance [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+      }
+      dict for {name port} $port_flops {
+        if {![dict exists $by_instance $name]} {
+          continue
+        }
+        set pin [dict get $by_instance $name]
+        set arrival [late_arrival $pin $clock_name $corner]
+        if {$arrival eq ""} {
+          puts "FAIL $check: no rising edge of $clock_name reaches the port register $name at the $corner corner"
+          exit 1
+        }
+        lappend offsets [list [expr {$arrival - $flop_mean}] $name $port]
+      }
+      if {[llength $offsets]} {
+        set offsets [lsort -real -index 0 $offsets]
+        puts "FIGURE ${prefix}_port_registers [llength $offsets]"
+        puts "PASS ${prefix}_port_registers"
+        foreach {end entry} [list min [lindex $offsets 0] max [lindex $offsets end]] {
+          lassign $entry offset name port
+          puts [format "clock_trees: %s port register offset at the %s corner %.1f ps, %s (%s)" $end $corner $offset \
+            $name $port]
+          if {$port_limit eq ""} {
+            figure ${prefix}_port_offset_${end}_ps $offset
+          } else {
+            figure ${prefix}_port_offset_${end}_ps $offset "-${port_limit}..$port_limit" -$port_limit $port_limit
+          }
+        }
+      }
+    }
     if {![llength $memories($clock_name)]} {
       continue
     }
@@ -218,6 +361,8 @@ foreach clock_name {clk csr_clk} {
         exit 1
       }
       lappend offsets [expr {$arrival - $flop_mean}]
+      puts [format "clock_trees: memory %s at the %s corner %.1f ps from the flops' mean" \
+        [[[sta::sta_to_db_pin $pin] getInst] getName] $corner [lindex $offsets end]]
     }
     set window $offset_low..$offset_high
     figure ${prefix}_memory_offset_min_ps [tcl::mathfunc::min {*}$offsets] $window $offset_low $offset_high
