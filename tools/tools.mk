@@ -34,3 +34,12 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
 	done; \
 	exit $$missing
+
+# reduced case of the registers that synthesis left ungated in release 1.6: the reset's bypass by kit cells, then the
+# same logic as an assignment
+.PHONY: gating-probe
+gating-probe:
+	@for cells in 1 0; do \
+	  printf 'KIT_CELLS=%s: ' $$cells; \
+	  gatesyn tools/gating_probe.tcl $$cells 2>&1 | grep 'SEQ-011' || { echo "no note SEQ-011"; exit 1; }; \
+	done
