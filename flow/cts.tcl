@@ -171,15 +171,25 @@ foreach entry $memory_clocks {
 # Its own buffer, beside its clock pin, hangs on a copy of the buffer that drives the hook net, placed beside that
 # buffer and fed from the same net. Hung on the hook net itself, the long branches to up to five memories loaded a net
 # of the balanced tree, and the registers below it came some 10 ps after those below a lighter one.
+# Where CTS_MEMORY_MAX_WIRE is set, a memory's own buffer that would stand farther than that from the copy goes halfway
+# between them instead, so that the long wire is cut in two without a further stage.
 dict for {hook_name insts} $hooks {
   set hook_driver [[driver [$block findNet $hook_name]] getInst]
   set feed [[$hook_driver findITerm A] getNet]
+  lassign [$hook_driver getLocation] hook_x hook_y
   set buffer_pins {}
   foreach inst $insts {
     set pin [$inst findITerm clk]
     lassign [$pin getAvgXY] found x y
     $pin connect $feed
     set name [string map {. _} [$inst getName]]
+    set distance [expr {abs($x - $hook_x) + abs($y - $hook_y)}]
+    if {$::env(CTS_MEMORY_MAX_WIRE) ne "" && $distance > $::env(CTS_MEMORY_MAX_WIRE) * $dbu} {
+      puts [format "cts: the clock buffer of %s halfway along its %.1f um from the copy" [$inst getName] \
+        [expr {double($distance) / $dbu}]]
+      set x [expr {($x + $hook_x) / 2}]
+      set y [expr {($y + $hook_y) / 2}]
+    }
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_clock -net_name ${name}_clock
     lappend buffer_pins [get_pins [[[driver [$pin getNet]] getInst] getName]/A]
@@ -191,30 +201,6 @@ dict for {hook_name insts} $hooks {
   puts "cts: [join [lmap inst $insts {$inst getName}] {, }] on a copy of [$hook_driver getName], fed from [$feed getName]"
 }
 
-# long wires to the memories' own buffers
-# A copy buffer feeds the memories of its hook over wires of up to some 80 um, and one of them reached 72 ps of slew at
-# SS against the tree's 70 ps target. A buffer halfway splits each wire longer than the limit; it moves only that
-# memory's clock, which leads the registers by 30 to 60 ps within its window of 0 to 100 ps.
-if {$::env(CTS_MEMORY_MAX_WIRE) ne ""} {
-  set limit [expr {$::env(CTS_MEMORY_MAX_WIRE) * $dbu}]
-  foreach entry $memory_clocks {
-    set inst [lindex $entry 0]
-    set name [string map {. _} [$inst getName]]
-    set buffer [[driver [[$inst findITerm clk] getNet]] getInst]
-    set source [[driver [[$buffer findITerm A] getNet]] getInst]
-    lassign [$buffer getLocation] x y
-    lassign [$source getLocation] source_x source_y
-    set distance [expr {abs($x - $source_x) + abs($y - $source_y)}]
-    if {$distance > $limit} {
-      set mid_x [expr {($x + $source_x) / 2.0 / $dbu}]
-      set mid_y [expr {($y + $source_y) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
-        -location [list $mid_x $mid_y] -buffer_name ${name}_clock_split -net_name ${name}_clock_split
-      puts [format "cts: the wire of %.1f um to %s split by a buffer at (%.1f, %.1f) um" \
-        [expr {double($distance) / $dbu}] [$buffer getName] $mid_x $mid_y]
-    }
-  }
-}
 detailed_placement
 
 # both modes at the slow and the fast corner, the memories' typical view in both
