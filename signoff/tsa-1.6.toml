@@ -29,21 +29,21 @@ reason = "release 1.6 takes the place of release 1.1 in the chip, so its ports, 
 [power]
 workload = "test=workload,seed=1"
 
-# Goals from trial 042b, set before the full layout and not moved afterwards. The trial saved S = 1.606 mW of release
-# 1.1's 61.295 mW, so the release has to save max(0.8 S, 1.226 mW) = 1.285 mW. A goal names one figure, so the bound
-# on the clock and sequential parts together (5.893 - 1.285 = 4.609 mW) is split in proportion to the trial's savings
-# in each (0.292 and 1.263 mW), which bounds their sum.
+# Goals from trial 042d, set before the full layout and not moved afterwards. The trial saved S = 1.621 mW of release
+# 1.1's 61.295 mW, so the release has to save max(0.8 S, 1.226 mW) = 1.297 mW. A goal names one figure, so the bound
+# on the clock and sequential parts together (5.893 - 1.297 = 4.597 mW) is split in proportion to the trial's savings
+# in each (0.308 and 1.262 mW), which bounds their sum.
 [[goal]]
 figure = "power_mw"
-max = 60.010
+max = 59.998
 
 [[goal]]
 figure = "clock_power_mw"
-max = 1.551
+max = 1.538
 
 [[goal]]
 figure = "sequential_power_mw"
-max = 3.057
+max = 3.058
 
 [[rebuilt]]
 committed = "views/tsa-1.6.lef"
