@@ -39,6 +39,26 @@ tsa-1.1,setup_slack_ns,0.176778
 tsa-1.1,synth_cells,34570
 tsa-1.1,timed_endpoints,26200
 tsa-1.1,wire_length_um,482748
+tsa-1.6,bench_direct_cycles_per_slot,2
+tsa-1.6,bench_mixed_update_cycles,7128
+tsa-1.6,bench_readout_latency_cycles,3
+tsa-1.6,bench_release_update_cycles,6434
+tsa-1.6,bench_swap_cycles_beyond_hops,9
+tsa-1.6,bench_update_cycles,5339
+tsa-1.6,bench_walk_cycles_per_hop,1
+tsa-1.6,cell_area_um2,5364
+tsa-1.6,core_area_um2,34184.9
+tsa-1.6,die_area_um2,34184.9
+tsa-1.6,excepted_endpoints,240
+tsa-1.6,exceptions,16
+tsa-1.6,hold_slack_ns,0.007794
+tsa-1.6,max_delays_ns,6.176
+tsa-1.6,period_ns,1.176
+tsa-1.6,power_mw,59.6741
+tsa-1.6,setup_slack_ns,0.178764
+tsa-1.6,synth_cells,32822
+tsa-1.6,timed_endpoints,26296
+tsa-1.6,wire_length_um,462441
 tsa-1ghz,bench_direct_cycles_per_slot,2
 tsa-1ghz,bench_mixed_update_cycles,7255
 tsa-1ghz,bench_readout_latency_cycles,3
