@@ -11,7 +11,9 @@ of the 1 GHz grade against its budgets and the project's run records, G6
 from the grade's first whole sign-off, and P1 to P5 from the review of the
 power recovery plan of release 1.5. That plan put the breakdown first, and
 the breakdown (run 040) stopped both grades there, so no recovered layout
-exists and rows P2 to P5 guard a stage that was not built.
+exists and rows P2 to P5 guard a stage that was not built. Rows C1 to C5
+come from the review of the clock gating plan of release 1.6; its trial
+(run 042) has run, and the full layout and its sign-off have not.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +344,50 @@ exists and rows P2 to P5 guard a stage that was not built.
        are left out of this release.
      - the estimates leave the clock network out, and the flops' swap to
        RVT (0.290 and 0.315 mW) is given for comparison only (run 040)
+   * - C1
+     - A trial read at the clock tree shows the gated branches balanced, while
+       routing made them 8 to 10 ps late in run 017, and this outline
+       overflowed at global route three times (runs 018 to 021).
+     - high
+     - The trial runs through detailed routing and repair, and skew, the
+       gated branches' offset, port-register offsets and overflow are read
+       on the routed database and fixed at their cause before the goals are
+       set.
+     - run 042: three trials routed and repaired, no global cell over
+       capacity, gated branches -0.7 to +12.0 ps from the free flops at SS;
+       the memories' lead failed in each and is not yet fixed
+   * - C2
+     - The trial's power had no activity for the nets behind inferred gates,
+       so an unannotated clock pin would be charged as always clocked.
+     - medium
+     - The trial's power is the sign-off's own power check on its routed
+       database, with activity from its own netlist, and the share of
+       annotated clock pins behind inferred gates is reported.
+     - run 042: ``--only power`` on trials 042a and 042b, no unannotated
+       pin, so all 1,251 gated clock pins carry activity
+   * - C3
+     - The port registers and the register-port crossing were not exempt, and
+       the mean arrival moves later against every ungated port register.
+     - medium
+     - Port registers, the whole crossing and every chain's first and last
+       flop stay ungated, and every port register's offset from the new mean
+       is measured at SS and FF against the 10 ps rule.
+     - ``flow/gating_except.tcl`` (31 words), ``SCAN_UNGATED_ENDS`` (19 ends
+       moved) and the own clock check's port-register figures: -7.3 to
+       +2.6 ps in trial 042b; a limit of 1 ps was seen to fail
+   * - C4
+     - The tool may put a gate behind the RTL's gates, up to 1,024 flops two
+       gates deep.
+     - medium
+     - No gate is inferred behind the instantiated gates.
+     - the synthesis option for that; the register record of run 042 puts
+       all 2,048 bits behind the RTL's gates on those gates alone, and the
+       clock check counts 57 gates, each on one level
+   * - C5
+     - A goal of 61.295 - 0.8 S could pass a release under the 2 % bar.
+     - low
+     - power_mw at most 61.295 - max(0.8 S, 1.226) mW, and the clock and
+       sequential parts held to the same amount.
+     - ``signoff/tsa-1.6.toml``: 60.010 mW from S = 1.606 mW of trial 042b,
+       with the clock and sequential bound split into one goal each; not yet
+       judged on a full layout

@@ -410,6 +410,70 @@ The grade's layout's DRC was checked in 46 of the sign-off's draws, which
 covered all 306 windows that hold wires with no marker beyond the stock
 blocks' rules (run 038).
 
+Release 1.6
+-----------
+
+Release 1.6 is the 850 MHz block with clock gates inferred by synthesis,
+laid out anew. It takes the same place in the chip as release 1.1: its
+outline, ports, pin shapes and pin order are release 1.1's, which its
+sign-off holds against release 1.1's routed DEF, and its abstract equals
+``views/tsa.lef`` in pins, layers and outline (own check
+``abstract_match``). Everything in the sections above holds for it, but for
+what this section gives. Release 1.1 stays the released 850 MHz layout
+until release 1.6 is signed off.
+
+``make r16-handoff`` builds its views into ``build/1.6/`` under the names
+that the release's flow gives them (``6_final.gds``, ``6_final.lef``,
+``6_final_slow.lib``, ``6_final_fast.lib``, ``6_final.v``,
+``6_final_slow.spef``, ``6_final_func_slow.sdc`` and the rest), and
+compares the timing models with the routed block
+(``reports/views/compare.rpt``, all 28 figures within 0.64 ps at both
+corners). The abstract and the models are committed as
+``views/tsa-1.6.lef``, ``views/tsa-1.6_slow.lib`` and
+``views/tsa-1.6_fast.lib``. The scan chain order is
+``build/1.6/scan_chains.tsv``, 16 chains and 5691 flops as before, with
+chains 0 to 14 holding 373 to 378 flops, since 19 chain ends were moved to
+flops outside the clock gates.
+
+Which views belong to which layout:
+
+==================  =================================  =========================
+layout              abstract and timing models         build folder
+==================  =================================  =========================
+release 1.1         ``views/tsa.lef``, ``tsa_slow``,   ``build/eco/``
+(850 MHz)           ``tsa_fast``
+1 GHz grade         ``views/tsa-1ghz*``                ``build/1ghz/``
+release 1.6         ``views/tsa-1.6*``                 ``build/1.6/``
+(850 MHz)
+==================  =================================  =========================
+
+===========  ===========  ============  ==============  ================
+clock        functional   shift         uncertainty     insertion, slow
+                                        (setup, hold)   and fast (ps)
+===========  ===========  ============  ==============  ================
+``clk``      1176 ps      10,000 ps     35 ps, 8 ps     163 to 240,
+                                                        100 to 144
+``csr_clk``  8000 ps      10,000 ps     35 ps, 8 ps     130 to 135,
+                                                        81 to 84
+===========  ===========  ============  ==============  ================
+
+The insertion delays are the clock-tree arcs of release 1.6's timing
+models, taken as for release 1.1. About 58 % of ``clk``'s flops now sit
+behind clock gates, 57 of them on one level of the tree, so the latest
+arrival is some 5 ps later than release 1.1's at SS. The ``csr_clk`` tree
+has the root-wire buffer of the 1 GHz grade. The port budgets are those of
+release 1.1, and the hand-off constraints are built as for it, with these
+reference arrivals:
+
+===========  ======  ============  ============
+clock        corner  early (ps)    late (ps)
+===========  ======  ============  ============
+``clk``      slow    215.02        249.24
+``clk``      fast    126.34        145.22
+``csr_clk``  slow    135.18        154.63
+``csr_clk``  fast    82.95         94.39
+===========  ======  ============  ============
+
 Left out or estimated
 ---------------------
 

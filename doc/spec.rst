@@ -486,6 +486,59 @@ bounded at 0.108 and 0.114 mW, under 2 %, so both grades stopped at the
 breakdown. Releases 1.1 and the 1 GHz grade stay as released. The
 breakdown is in the integration notes.
 
+Clock gating by synthesis (release 1.6)
+---------------------------------------
+
+Release 1.6 is the 850 MHz block with clock gates that synthesis infers
+from register enables, laid out anew in release 1.1's outline with its
+ports, pin shapes and pin order. The RTL, the function, every cycle figure,
+the limits, the floorplan, the memory placement, the power grid and the
+nine gates that the RTL instantiates stay as they are. Releases 1.0 and 1.1
+and the 1 GHz grade are not changed.
+
+Where the gates sit. Synthesis turns the enable of a register word into an
+ICGx1 gate of the kit (LVT) where at least 8 bits share the enable, with at
+most 32 bits behind one gate. Each gate drives its flops on the same level
+of the ``clk`` tree as the free branches and the RTL's own gates, and no
+gate is put behind one of the RTL's gates. Each inferred gate's test enable
+is ``scan_en``, as for the RTL's gates, so that every flop shifts in scan
+mode; synthesis ties it low and the scan stage connects it.
+
+Registers left ungated:
+
+* every register that captures from a functional input port or launches to
+  a functional output port through logic alone (the demand stream's head
+  and skid registers, the readout's strobe, slot and configuration
+  registers, and the core-ready flag), so that each port register keeps the
+  arrival of the free tree from which the port budgets count;
+* every register of the register-port crossing (``u_csr_cdc``): the
+  synchroniser stages, the register-port hold registers and the core-side
+  capture registers, so that the crossing keeps the structure of release
+  1.1;
+* the first and last flop of every scan chain, which the stitch takes from
+  flops outside every gate, since they capture from ``scan_in`` and launch
+  to ``scan_out``.
+
+The list of port and crossing registers is found on release 1.0's
+synthesised netlist by tracing each functional port through logic alone
+(``flow/gating_except.tcl``).
+
+Reset. A register with a synchronous reset gets a gate whose enable
+includes the reset, so that the gate is open while the core reset holds and
+the register is cleared as before. This differs from the RTL's own gates,
+which the clock-gate observer finds closed from the third edge of a core
+reset on; that observer is bound in the project's own RTL runs only, and no
+observer run is made on a release 1.6 netlist.
+
+What synthesis did not gate. Synthesis took no enable of the register
+words that are written in slices of one vector under one always block and
+whose synchronous reset is the output of the reset synchroniser's kit
+cells: the over mask (1,024 bits), the slot search's priority register
+(255), the live copy's write data (192), the walker's vertices (128), the
+sweep's pending mask and the search's full masks (96). These stay on the
+free tree with their multiplexers. The same logic written with the reset
+as an assignment is gated in a reduced case (run 042).
+
 Floorplan
 ---------
 

@@ -38,3 +38,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 039,function,256,,,,,,,,"default mutant draw again at both clocks on an idle machine: 28/30 and 19/20 at each, hung 7 at 1 GHz and 23 at 850 MHz; the check tries the fastest run first, and a broken design outlasts its 12 s per run (bench runs on to its end or its 1 ms watchdog; the reference model loops without end on a frame that is not a partial permutation)"
 040,power,256,,,,,,,,"power breakdown of release 1.1 and the 1 GHz grade on run 037's sign-off folders (make power-breakdown): every instance and group equals the sign-off's; standard cells 6.43 and 7.52 mW of 61.29 and 72.35 mW, clock network 5.90 and 6.93 mW; the four recovery means bounded at 0.108 and 0.114 mW, under 2 %, so both grades stop at the breakdown"
 041,signoff,256,128.0,0.0,8.1,0,0,5354.6,38025,"release 1.5 (8c8f670): make signoff from a clean checkout gives SIGNOFF PASS with tsa (29), tsa-1.1 (30) and tsa-1ghz (30); routed DEFs identical to run 037; own checks pass; the power breakdown from the run's own sign-off folders is byte for byte run 040's"
+042,trial,256,166.1,0.0,8.2,0,0,,32834,"release 1.6 clock gating trial (runs/042-gating-trial.rst): synthesis infers 48 gates for 1,251 bits (none for about 1,700 bits whose synchronous reset comes straight from the reset synchroniser's kit cells); four layouts routed with no overflow and no router marker; 042a to 042c each miss the far memory's slew or clock lead, 042d places its clock buffer halfway and passes every own check; sign-off power 59.674 mW, S = 1.621 mW (2.6 %); figures of 042d, cells after synthesis"
