@@ -225,6 +225,24 @@ trial's savings in each (0.308 and 1.262 mW). 042b had set goals of 60.010,
 1.551 and 3.057 mW first (commit ``39ddb61``); they were set again from 042d
 before the full layout ran. The memories' clocks stay ungated.
 
+Checks seen to fail
+-------------------
+
+Each new check of the run was run once on a bad input:
+
+- The clock check with a port-register limit of 1 ps
+  (``CLOCK_PORT_OFFSET=1``) on 042b's layout failed the port offsets at
+  both corners and on both clocks, and with a skew limit of 5 ps
+  (``CLOCK_SKEW_LIMIT=5``) it failed the flop skew and the gate offsets.
+- ``flow/gating_except.tcl`` with a module that holds no register
+  (``u_nothing``) failed with "no register in u_nothing".
+- ``flow/gating_report.py`` failed on a register record with a line of one
+  field.
+- The scan stitch's first way of taking the chain ends, which looked for
+  an ungated flop inside the same chain only, stopped on chain 14, which
+  has none; the stitch now takes the nearest ungated flop from any chain of
+  the same clock.
+
 Not done
 --------
 
