@@ -70,17 +70,30 @@ def place(gds, listing, folders):
 
 def choose(gds, listing, folders):
     grid = Grid(gds)
-    checked = set()
-    for folder in folders:
-        windows, _ = grid.draw(Path(folder))
-        checked |= windows
     listing = Path(listing)
     seeds = {}
     for path in sorted(listing.glob("*.json")) if listing.is_dir() else [listing]:
         for seed, windows in json.loads(path.read_text()).items():
             seeds[seed] = {tuple(window) for window in windows}
-    missing = grid.holding - checked
-    print(f"{len(checked & grid.holding)} of {len(grid.holding)} windows holding wires checked by {len(folders)} draws; "
+    # A draw still running counts with the windows that its screen gave, so that the next seed adds to it; it is not
+    # checked until it has ended.
+    checked = set()
+    begun = set()
+    running = 0
+    for folder in folders:
+        folder = Path(folder)
+        seed = folder.name.removeprefix("drc-").split("seed")[-1]
+        if not (folder / "report.json").is_file() and seed in seeds:
+            begun |= seeds.pop(seed)
+            running += 1
+            print(f"seed {seed}: running, counted by its screened windows")
+            continue
+        windows, _ = grid.draw(folder)
+        checked |= windows
+        seeds.pop(seed, None)
+    missing = grid.holding - checked - begun
+    print(f"{len(checked & grid.holding)} of {len(grid.holding)} windows holding wires checked by "
+          f"{len(folders) - running} draws, {len((begun & grid.holding) - checked)} more taken by running ones; "
           f"{len(missing)} unchecked; {len(seeds)} seeds screened")
     # how often the screened seeds take each unchecked window
     for window in sorted(missing, key=lambda cell: (cell[1], cell[0])):
