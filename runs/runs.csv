@@ -39,3 +39,5 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 040,power,256,,,,,,,,"power breakdown of release 1.1 and the 1 GHz grade on run 037's sign-off folders (make power-breakdown): every instance and group equals the sign-off's; standard cells 6.43 and 7.52 mW of 61.29 and 72.35 mW, clock network 5.90 and 6.93 mW; the four recovery means bounded at 0.108 and 0.114 mW, under 2 %, so both grades stop at the breakdown"
 041,signoff,256,128.0,0.0,8.1,0,0,5354.6,38025,"release 1.5 (8c8f670): make signoff from a clean checkout gives SIGNOFF PASS with tsa (29), tsa-1.1 (30) and tsa-1ghz (30); routed DEFs identical to run 037; own checks pass; the power breakdown from the run's own sign-off folders is byte for byte run 040's"
 042,trial,256,166.1,0.0,8.2,0,0,,32834,"release 1.6 clock gating trial (runs/042-gating-trial.rst): synthesis infers 48 gates for 1,251 bits (none for about 1,700 bits whose synchronous reset comes straight from the reset synchroniser's kit cells); four layouts routed with no overflow and no router marker; 042a to 042c each miss the far memory's slew or clock lead, 042d places its clock buffer halfway and passes every own check; sign-off power 59.674 mW, S = 1.621 mW (2.6 %); figures of 042d, cells after synthesis"
+043,signoff,256,178.8,0.0,7.8,0,0,5364.0,38121,"release 1.6 full layout in the working build (byte for byte trial 042d): SIGNOFF PASS for tsa-1.6 with 30 checks and with 31 under --release; power 59.674 mW against 61.295 mW; own checks pass; the three released DEFs rebuilt byte for byte under the changed scripts"
+044,drc,256,,,,,0,,,"release 1.6 DRC draws: 236 seeds screened, 17 whole draws beside the default draw, 249 of 306 windows holding wires checked, 0 markers beyond the stock rules; 57 windows open"
