@@ -474,6 +474,10 @@ clock        corner  early (ps)    late (ps)
 ``csr_clk``  fast    82.95         94.39
 ===========  ======  ============  ============
 
+The layout's DRC has so far been checked in 18 of the sign-off's draws,
+which covered 249 of the 306 windows that hold wires with no marker beyond
+the stock blocks' rules; the rest are open (run 044).
+
 Left out or estimated
 ---------------------
 
