@@ -15,3 +15,9 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 set_mode func
+
+# OpenSTA times no path through a preset or clear arc unless this is set, so the reset ports' paths through their
+# synchronisers are left untimed where a layout does not ask for them.
+if {[info exists ::env(TIMING_CLEAR_ARCS)] && $::env(TIMING_CLEAR_ARCS) eq "1"} {
+  set sta_preset_clear_arcs_enabled 1
+}
