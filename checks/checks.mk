@@ -16,6 +16,7 @@ FAKERAM_MODEL ?= $(CHECK_MODELS)/fakeram_256x64.v
 CLOCK_RULES ?= $(FLOW_OUT)/rcx_m7.rules
 CLOCK_SPEF ?=
 CLOCK_PARASITICS ?= extracted
+RESET_SPEF ?= $(basename $(FINAL_DEF))_slow.spef
 
 # targets of the specification
 # 52 % at the RTL freeze, and up to 5 points more from the release sweep in the same outline
@@ -32,9 +33,9 @@ CLOCK_SLEW_LIMIT ?=
 CLOCK_PORT_OFFSET ?=
 
 OWN_CHECK_NAMES := scan_shift xprop utilization slvt_share grid_tracks upper_layers clock_trees_func clock_trees_shift \
-	abstract_match
+	abstract_match reset_ports
 OWN_CHECK_TARGETS := check-scan-shift check-xprop check-utilization check-slvt check-grid-tracks check-upper-layers \
-	check-clock-trees-func check-clock-trees-shift check-abstract
+	check-clock-trees-func check-clock-trees-shift check-abstract check-reset-ports
 
 .PHONY: own-checks $(OWN_CHECK_TARGETS) check-clock-trees
 
@@ -117,6 +118,12 @@ check-clock-trees-func check-clock-trees-shift: check-clock-trees-%:
 	CLOCK_SDC=$(dir $(SDC_FILE))$*.sdc CLOCK_RULES=$(CLOCK_RULES) CLOCK_SPEF=$(CLOCK_SPEF) \
 	CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MEMORY_OFFSET=$(CLOCK_MEMORY_OFFSET) \
 	CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_PORT_OFFSET=$(CLOCK_PORT_OFFSET) $(OWN_CHECK_RUN) checks/clock_trees.tcl)
+
+# reset assertion from rst_n and csr_rst_n through the synchronisers' clear arcs to dmd_ready and csr_ack, at the slow
+# corner
+check-reset-ports:
+	$(call run_check,reset_ports,$(LAYOUT_CHECK_ENV) FINAL_DEF=$(FINAL_DEF) RESET_SDC=$(SDC_FILE) \
+	RESET_SPEF=$(RESET_SPEF) $(OWN_CHECK_RUN) checks/reset_ports.tcl)
 
 # every check, whatever the others give, then the table of figures
 own-checks:
