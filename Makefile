@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/grade.mk
 include flow/r16.mk
 include eco/eco.mk
+include eco/r17.mk
 include tb/tb.mk
 include checks/checks.mk
 include tools/equiv.mk

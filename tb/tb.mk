@@ -85,3 +85,35 @@ bench-late-serve: $(TB_MACROS) $(TB_LATE_CASE)/unit $(TB_LATE_CASE)/mutant.sed
 	  else echo "MISSED at $$period ns: $$(tail -1 $$log)"; missed=1; fi; \
 	done; \
 	exit $$missed
+
+# The port_recovery run sets the register port's flops to states that a scan shift can leave, then
+# gives a core reset alone. On the released crossing the read of INFO must go unanswered, and on the
+# mended copy of release 1.7 every run must pass.
+TB_PORT_OUT ?= $(BUILD)/tb-port-recovery
+TB_PORT_PERIODS ?= 1.176 1.0
+TB_PORT_MENDED_FILES ?= $(R17_RTL_FILES)
+
+.PHONY: bench-port-recovery
+
+bench-port-recovery: $(TB_MACROS) $(TB_RTL) $(TB_FILES) $(R17_RTL_DIR)/$(notdir $(R17_UNIT))
+	mkdir -p $(TB_PORT_OUT)/released $(TB_PORT_OUT)/mended
+	$(TB_VERILATOR) --Mdir $(TB_PORT_OUT)/released/obj \
+	  $(TB_MACROS) $(TB_RTL) $(TB_FILES) > $(TB_PORT_OUT)/released/build.log 2>&1 || (tail -20 $(TB_PORT_OUT)/released/build.log; exit 1)
+	$(TB_VERILATOR) --Mdir $(TB_PORT_OUT)/mended/obj \
+	  $(TB_MACROS) $(TB_PORT_MENDED_FILES) $(TB_FILES) > $(TB_PORT_OUT)/mended/build.log 2>&1 || (tail -20 $(TB_PORT_OUT)/mended/build.log; exit 1)
+	@failed=0; \
+	for period in $(TB_PORT_PERIODS); do \
+	  log=$(TB_PORT_OUT)/released/run.$$period.log; \
+	  $(TB_PORT_OUT)/released/obj/bench +verilator+seed+1 +test=port_recovery +seed=1 +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  line=$$(grep '^ERROR .*: read of INFO unanswered' $$log | head -1); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH FAIL' $$log && [ -n "$$line" ]; then echo "caught on the released RTL at $$period ns: $$line"; \
+	  else echo "MISSED on the released RTL at $$period ns: $$(tail -1 $$log)"; failed=1; fi; \
+	  log=$(TB_PORT_OUT)/mended/run.$$period.log; \
+	  $(TB_PORT_OUT)/mended/obj/bench +verilator+seed+1 +test=port_recovery +seed=1 +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=$$(grep -v '^- \|^$$' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR \|%Error\|%Fatal\|BENCH FAIL' $$log; then echo "pass on the mended RTL at $$period ns"; \
+	  else echo "FAIL on the mended RTL at $$period ns: $$(grep '^ERROR ' $$log | head -1) $$verdict"; failed=1; fi; \
+	done; \
+	exit $$failed

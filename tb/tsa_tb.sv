@@ -124,6 +124,15 @@ module tsa_tb;
   realtime csr_aligned_at = -1.0;
   longint csr_start_cycle = 0;
 
+  // port_recovery test
+  bit recovery_watch = 0;
+  bit recovery_fresh = 0;
+  bit recovery_swept = 0;
+  string recovery_case = "power-up";
+  int request_cycles = 0;
+  int ack_cycles = 0;
+  int stray_acks = 0;
+
   // readout
   typedef struct {
     longint sampled;
@@ -325,7 +334,7 @@ module tsa_tb;
     if (csr_ack_seen) begin
       csr_err_seen = csr_err;
       csr_rdata_seen = csr_rdata;
-      if (!csr_req) fail("csr_ack without a request");
+      if (!csr_req && !recovery_watch) fail("csr_ack without a request");
     end
     if (!csr_rst_n && csr_ack === 1'b1) fail("csr_ack is high while csr_rst_n is asserted");
   end
@@ -2777,6 +2786,189 @@ module tsa_tb;
     end
   endtask
 
+  // Register port after scan mode. A shift can leave the port's csr_clk flops in any state, and only
+  // rst_n follows, so the test sets those flops by blocking assignment and gives a core reset alone.
+  // In Verilator such an assignment holds until the design's own logic next writes the flop.
+  localparam logic [1:0] PORT_WAIT_CODE = 2'd0;
+  localparam logic [1:0] PORT_IDLE_CODE = 2'd1;
+  localparam logic [1:0] PORT_BUSY_CODE = 2'd2;
+  localparam logic [1:0] PORT_UNUSED_CODE = 2'd3;
+  localparam int RECOVERY_IDLE_CYCLES = 26;
+  localparam int RECOVERY_RANDOM_CASES = 40;
+
+  typedef struct {
+    string name;
+    logic [1:0] state;
+    logic level;
+    logic [1:0] settle;
+    logic pulse;
+    logic error;
+    logic [1:0] sync_stage;
+    logic [1:0] sync_out;
+  } port_start_t;
+
+  // acknowledges while the port_recovery test runs
+  always @(posedge csr_clk) begin
+    if (recovery_watch) begin
+      request_cycles = csr_req ? request_cycles + 1 : 0;
+      if (csr_ack === 1'b1 && csr_req) begin
+        ack_cycles = request_cycles;
+        request_cycles = 0;
+      end else if (csr_ack === 1'b1) begin
+        stray_ack();
+      end
+      recovery_fresh = 0;
+    end
+  end
+
+  // The edge right after a deposit shows the deposited ack_pulse itself, which is not counted.
+  function automatic void stray_ack();
+    string error_text;
+    error_text = (csr_err === 1'b1) ? "with csr_err" : "without csr_err";
+    if (recovery_case == "power-up") begin
+      note($sformatf("csr_ack %s and no access after power-up, not judged", error_text));
+      return;
+    end
+    if (recovery_fresh) begin
+      note($sformatf("%s: csr_ack %s from the deposited ack_pulse", recovery_case, error_text));
+      return;
+    end
+    // A PORT_BUSY start ends in one acknowledge, either when the core-ready level falls (with csr_err) or on a
+    // stale acknowledge level in the port's synchroniser (csr_err as the core left it), before the sweep ends.
+    stray_acks++;
+    if (stray_acks > 1)
+      fail($sformatf("%s: csr_ack %s and no access, %0d such since the deposit", recovery_case, error_text, stray_acks));
+    else if (recovery_swept)
+      fail($sformatf("%s: csr_ack %s and no access after the init sweep had ended", recovery_case, error_text));
+    else
+      note($sformatf("%s: csr_ack %s and no access during the core reset or init", recovery_case, error_text));
+  endfunction
+
+`ifdef BENCH_OBSERVERS
+  task automatic deposit_port(port_start_t start);
+    dut.u_csr_cdc.port_state = type(dut.u_csr_cdc.port_state)'(start.state);
+    dut.u_csr_cdc.request_level = start.level;
+    dut.u_csr_cdc.port_settle = start.settle;
+    dut.u_csr_cdc.ack_pulse = start.pulse;
+    dut.u_csr_cdc.csr_err = start.error;
+    dut.u_csr_cdc.u_port_sync.stage = start.sync_stage;
+    dut.u_csr_cdc.u_port_sync.q = start.sync_out;
+    dut.u_csr_reset_sync.stage = 2'b11;
+    recovery_case = start.name;
+    recovery_fresh = 1;
+    recovery_swept = 0;
+    stray_acks = 0;
+
+    // the port's outputs must show the deposit at once
+    #(0.01);
+    if (csr_ack !== start.pulse || csr_err !== start.error || {dut.u_csr_cdc.ack_sync, dut.u_csr_cdc.ready_sync} !== start.sync_out)
+      fail($sformatf("%s: deposit not seen, csr_ack %b, csr_err %b, synchronised ack and ready %b%b", start.name, csr_ack, csr_err,
+                     dut.u_csr_cdc.ack_sync, dut.u_csr_cdc.ready_sync));
+  endtask
+
+  task automatic port_recovery_case(input port_start_t start, output int info_cycles);
+    logic [31:0] data;
+    int outcome;
+    int waited;
+    info_cycles = -1;
+
+    // scan mode ends, then rst_n alone
+    align_csr();
+    deposit_port(start);
+    #(5.0 * rng.fraction());
+    core_reset_pulse();
+    waited = 0;
+    while (dmd_ready !== 1'b1) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 2 * FRAME) begin
+        fail($sformatf("%s: dmd_ready low %0d cycles after rst_n was released", start.name, waited));
+        return;
+      end
+    end
+    recovery_swept = 1;
+    repeat (RECOVERY_IDLE_CYCLES) align_csr();
+
+    ack_cycles = 0;
+    csr_access(1'b0, ADDRESS_INFO, '0, data, outcome);
+    if (outcome == CSR_TIMEOUT) begin
+      fail($sformatf("%s: read of INFO unanswered after a core reset alone", start.name));
+      return;
+    end
+    if (outcome != CSR_OK) fail($sformatf("%s: read of INFO answered with csr_err", start.name));
+    else if (data != 32'(FRAME)) fail($sformatf("%s: INFO reads %0d, not %0d", start.name, data, FRAME));
+    info_cycles = ack_cycles;
+    if (info_cycles < 1 || info_cycles > LATENCY_LIMIT)
+      fail($sformatf("%s: read of INFO took %0d csr_clk cycles, not 1 to %0d", start.name, info_cycles, LATENCY_LIMIT));
+
+    // normal operation
+    write_register(ADDRESS_CONTROL, 32'd1);
+    read_register(ADDRESS_CONTROL, data);
+    if (data != 32'd1) fail($sformatf("%s: CONTROL reads 0x%08h after a write of 1", start.name, data));
+  endtask
+
+  function automatic port_start_t named_start(string name, logic [1:0] state, logic level);
+    port_start_t start;
+    start.name = name;
+    start.state = state;
+    start.level = level;
+    start.settle = 2'b11;
+    start.pulse = 1'b0;
+    start.error = 1'b0;
+    start.sync_stage = 2'b01;
+    start.sync_out = 2'b01;
+    return start;
+  endfunction
+
+  // The reset synchroniser's stages are left at 1 in every case. A 0 in either gives a port reset,
+  // which is not the recovery under test.
+  function automatic port_start_t random_start(int index);
+    port_start_t start;
+    start.state = 2'(rng.below(4));
+    start.level = 1'(rng.below(2));
+    start.settle = 2'(rng.below(4));
+    start.pulse = 1'(rng.below(2));
+    start.error = 1'(rng.below(2));
+    start.sync_stage = 2'(rng.below(4));
+    start.sync_out = 2'(rng.below(4));
+    start.name = $sformatf("random start %0d (state %0d, request level %b, settle %b, ack_pulse %b, csr_err %b, ack and ready sync %b then %b)",
+                           index, start.state, start.level, start.settle, start.pulse, start.error, start.sync_stage, start.sync_out);
+    return start;
+  endfunction
+
+  task automatic test_port_recovery();
+    port_start_t starts[$];
+    port_start_t start;
+    int errors_before;
+    int info_cycles;
+    recovery_watch = 1;
+    watchdog_ns = 3.0e6;
+
+    // power-up with csr_rst_n high
+    assert_core_reset();
+    #(10 * CSR_PERIOD_NS + 3.0 * rng.fraction());
+    rst_n = 1'b1;
+    wait (dmd_ready === 1'b1);
+
+    starts.push_back(named_start("idle with request level 1", PORT_IDLE_CODE, 1'b1));
+    starts.push_back(named_start("unused state 3 with request level 1", PORT_UNUSED_CODE, 1'b1));
+    starts.push_back(named_start("busy with request level 0", PORT_BUSY_CODE, 1'b0));
+    starts.push_back(named_start("busy with request level 1", PORT_BUSY_CODE, 1'b1));
+    starts.push_back(named_start("wait with request level 1", PORT_WAIT_CODE, 1'b1));
+    start = named_start("busy with request level 1 and the synchronised acknowledge at 1", PORT_BUSY_CODE, 1'b1);
+    start.sync_out = 2'b11;
+    starts.push_back(start);
+    for (int n = 0; n < RECOVERY_RANDOM_CASES; n++) starts.push_back(random_start(n));
+
+    foreach (starts[n]) begin
+      errors_before = errors;
+      port_recovery_case(starts[n], info_cycles);
+      if (errors == errors_before) note($sformatf("%s: INFO read in %0d csr_clk cycles, CONTROL written and read back", starts[n].name, info_cycles));
+    end
+    if (csr_resets != 0 || csr_rst_n !== 1'b1) fail("csr_rst_n was asserted in the port_recovery test");
+  endtask
+`endif
+
   bit test_go = 0;
   bit test_finished = 0;
 
@@ -2793,11 +2985,13 @@ module tsa_tb;
     targets = new();
     estimator = new();
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    if (!(test_name inside {"workload", "lower", "mixed", "resets", "oversub", "release", "commit", "backpressure", "review", "sweep", "swaps"})) begin
+    if (!(test_name inside {"workload", "lower", "mixed", "resets", "oversub", "release", "commit", "backpressure", "review", "sweep", "swaps", "port_recovery"})) begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
-    start_up();
+
+    // port_recovery brings the design up with rst_n alone
+    if (test_name != "port_recovery") start_up();
     test_go = 1;
     wait (test_finished);
     finish_run();
@@ -2888,6 +3082,18 @@ module tsa_tb;
     wait (test_go);
     if (test_name == "swaps") begin
       test_swaps();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "port_recovery") begin
+`ifdef BENCH_OBSERVERS
+      test_port_recovery();
+`else
+      fail("test port_recovery sets flops inside the design, so it runs only in the project's own build (BENCH_OBSERVERS defined)");
+`endif
       test_finished = 1;
     end
   end
