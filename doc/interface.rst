@@ -122,9 +122,16 @@ completes the access by holding ``csr_ack`` high for one ``csr_clk`` cycle,
 with ``csr_err`` and, for a read, ``csr_rdata``. Outside that cycle
 ``csr_err`` and ``csr_rdata`` have no meaning. ``csr_req`` may stay high after
 the acknowledge, which starts the next access; the sender changes the
-address and data in the same cycle that it sees ``csr_ack``. An access takes
-five ``csr_clk`` cycles from idle when the core is free, and back-to-back
-accesses complete every seven cycles.
+address and data in the same cycle that it sees ``csr_ack``. When the core
+is free, an access takes five ``csr_clk`` cycles from idle, counted from the
+cycle in which ``csr_req`` rises to the cycle in which ``csr_ack`` is high,
+both included, and back-to-back accesses complete every seven cycles. A PAIR
+access takes one cycle more in each case, because it goes through the
+request memory, unless its pair word is the one that the allocator holds
+open. While the allocator works, a PAIR access can wait for the request
+memory behind the count writes of a row release of the sweep. It then
+completes within 16 ``csr_clk`` cycles from idle at 850 MHz and 14 at 1 GHz,
+counted in the same way, and within 18 and 16 cycles back to back.
 
 An access completes with ``csr_err`` set, and has no effect, when:
 
@@ -251,10 +258,13 @@ A commit copies the frame under construction into the live table. Writing
 CONTROL bit 1 requests it. The allocator finishes its current pair, stops,
 and STATUS bit 2 is set while the commit waits for a strobe of slot 0. At
 that strobe the new frame starts: the row of slot 0 and every later row are
-those of the committed frame. The copy runs at full speed (about 300 cycles)
-while STATUS bit 3 is set, and a strobe whose row is not yet copied is
-served from the frame under construction, which does not change during the
-copy. The allocator then resumes.
+those of the committed frame. The copy reads one row in every cycle without
+a strobe read, and STATUS bit 3 is set while it runs, for ``FRAME`` + 3
+cycles and one more for each strobe that comes while rows remain to be
+read. It takes at most ``FRAME`` + ``FRAME``/3 + 3 cycles (344 at 256). A
+strobe whose row is not yet copied is served from the frame under
+construction, which does not change during the copy. The allocator then
+resumes.
 
 A commit that waits can be cancelled by CONTROL bit 2, and the allocator
 resumes. An abort in the same cycle as the starting strobe is too late, and
@@ -265,7 +275,8 @@ old frame.
 
 Software is expected to wait for the settled status before a commit. A
 commit publishes the frame as it stands, including an update that is still
-being allocated.
+being allocated. A commit of a settled allocator leaves settled as it is and
+assigns and releases nothing.
 
 Ordering
 --------
@@ -287,7 +298,9 @@ sweep                                        the same sweep or when the sweep ne
 enable cleared during a sweep                the sweep stops after the row in progress is
                                              released and resumes when enable is set
 commit against allocation                    the commit waits for the end of the current pair,
-                                             or of the row in progress during a sweep
+                                             or of the row in progress during a sweep, and
+                                             with enable 0, only until the allocator has
+                                             stopped
 readout against the commit copy              the readout has priority; the copy waits
 register read of a pair during allocation    returns the count as of the read, which may be
                                              one step behind the frame
@@ -304,10 +317,15 @@ the behaviour is specified.
 =============  ==========================  ==============================================
 reset          minimum length              effect
 =============  ==========================  ==============================================
-``rst_n``      4 ``clk`` cycles            clears the allocator, targets, counts, both
+``rst_n``      4 ``clk`` cycles            clears the allocator, targets, counts,
+                                           CONTROL, BLOCKED, the six counters, both
                                            tables and the live table (init sweep of
-                                           ``FRAME`` cycles, up to 256); the register
-                                           port answers with ``csr_err`` meanwhile
+                                           ``FRAME`` cycles, up to 256, so that
+                                           ``dmd_ready`` first rises ``FRAME`` + 2
+                                           ``clk`` edges after ``rst_n`` is released,
+                                           or one edge later where the release meets
+                                           an edge); the register port answers with
+                                           ``csr_err`` meanwhile
 ``csr_rst_n``  4 ``csr_clk`` cycles        clears the register port; targets, tables and
                                            the live table are kept
 both           4 cycles of the slower      as ``rst_n``
@@ -339,12 +357,16 @@ next edge.
 A reset of the register port alone drops an access in progress. A write
 that the core had already taken completes in the core, and no acknowledge is
 given for it. An access started after the reset is never answered with the
-result of an older one. A reset of the core alone completes an access in
-progress with ``csr_err``.
+result of an older one. The port ignores ``csr_req`` while ``csr_rst_n`` is
+asserted, so the sender may change its inputs then, and a request that is
+high after the release is taken as a new access. A reset of the core alone
+completes an access in progress with ``csr_err``.
 
 After either reset ends, an access may start in the first cycle. It is
 answered with ``csr_err`` while the core is in reset or init, and normally
-otherwise.
+otherwise. An access that starts within two ``csr_clk`` cycles after the
+init sweep has ended can still get ``csr_err``, because the end of the
+sweep reaches the register port through two synchroniser stages.
 
 Scan
 ----
@@ -356,4 +378,8 @@ at 10 ns on both clocks with ``scan_en`` high. There are 16 chains from
 scan flops have only an inverted output, so a chain may invert its data.
 Shifting leaves every flop of the core undefined, so a core reset must
 follow scan mode before functional operation. Its init sweep then clears
-every memory, so nothing is kept through scan mode.
+every memory, so nothing is kept through scan mode. Until that init sweep
+has ended, ``csr_ack`` can be high in up to two ``csr_clk`` cycles without
+an access, with ``csr_err`` at either value, unless ``csr_rst_n`` is also
+asserted. After the sweep the register port is idle, and accesses are
+answered as after any core reset.

@@ -255,12 +255,12 @@ Oversubscription
 Rounds
   A round covers words 0 to 63 from word 0. A settled scanner writes back its
   last word and holds no open word until a target changes or enable is
-  toggled, and then starts again at word 0. A waiting stream word clears
-  settled, and a register read does not. When enable falls, a direct run
-  stops at once, a swap that has started finishes, and a sweep stops after
-  the row release in progress. The longest of these, a swap of 62 edges or
-  a row release of 32 hits, ends within 150 cycles. A sweep's turn keeps the
-  scanner's place in its round.
+  toggled, and then starts again at word 0. A waiting stream word with set,
+  add or subtract clears settled, and a register read does not. When enable
+  falls, a direct run stops at once, a swap that has started finishes, and a
+  sweep stops after the row release in progress. The longest of these, a
+  swap of 62 edges or a row release of 32 hits, ends within 150 cycles. A
+  sweep's turn keeps the scanner's place in its round.
 
 Target updates
   Stream words and register writes to the open word change the flop copy.
@@ -387,7 +387,10 @@ released by the sweep's turns while the stream arrives, and the raised
 pairs are served by the scanner between the turns and after the last one,
 at about ten cycles a pair. The reference
 model prints its cycle estimate for each of the three workloads, and the
-bench measures the real figures against the limit of 16,000 cycles.
+bench measures the real figures against the limit of 16,000 cycles. For
+``FRAME`` below 256 the load, the requests and the limit scale with
+``FRAME``/256 (at 128, 96 slots on every input and output, 512 requests and
+8,000 cycles).
 
 Timing plan
 -----------
