@@ -478,6 +478,59 @@ The layout's DRC has so far been checked in 18 of the sign-off's draws,
 which covered 249 of the 306 windows that hold wires with no marker beyond
 the stock blocks' rules; the rest are open (run 044).
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.1 and the 1 GHz grade with the register-port mend
+and the reset ports' repair, made by an ECO on each routed layout. Each takes
+the place of the layout that it mends: the outline, ports, pin shapes, pin
+order and clock tree are those of release 1.1 and of the grade, which the
+sign-off holds against their routed DEFs, and the abstracts are byte for
+byte ``views/tsa.lef`` and ``views/tsa-1ghz.lef``. Everything in the
+sections above holds for them, but for what this section gives.
+
+==================  ==========================================  =====================
+layout              abstract and timing models                  build folder
+==================  ==========================================  =====================
+release 1.7,        ``views/tsa-1.7.lef``, ``tsa-1.7_slow``,    ``build/1.7/``
+850 MHz             ``tsa-1.7_fast``
+release 1.7,        ``views/tsa-1ghz-1.7*``                     ``build/1ghz-1.7/``
+1 GHz
+==================  ==========================================  =====================
+
+``make r17-handoff`` and ``make r17-grade-handoff`` build the views under
+the ECO's names (``8_final.gds``, ``8_final.lef``, ``8_final_slow.lib``,
+``8_final.v``, ``8_final_slow.spef``, ``8_final_func_slow.sdc`` and the
+rest) and compare the timing models with the routed block: all 28 figures
+agree within 0.95 ps at 850 MHz and 0.44 ps at 1 GHz. The clock-tree arcs
+of the models are those of the released layouts within 0.15 ps, so the
+insertion delays, reference arrivals and port budgets above stand. The scan
+chains are those of release 1.0 and of the grade.
+
+After scan mode, a core reset alone returns the register port to idle, as
+the interface chapter (Scan) states. On release 1.1 and the grade as
+released, the port can hang after scan mode until ``csr_rst_n`` is asserted,
+so a chip that keeps those layouts must assert ``csr_rst_n`` with ``rst_n``
+after scan mode.
+
+The paths from ``rst_n`` to ``dmd_ready`` and from ``csr_rst_n`` to
+``csr_ack`` fit their bounds at SS (own check ``reset_ports``):
+
+===============  ==========================  ==========================
+layout           ``rst_n`` to ``dmd_ready``  ``csr_rst_n`` to ``csr_ack``
+===============  ==========================  ==========================
+release 1.7,     342.5 ps (bound 410)        393.4 ps (bound 400)
+850 MHz
+release 1.7,     330.8 ps (bound 348)        380.2 ps (bound 400)
+1 GHz
+release 1.1      449.3 ps (missed)           531.7 ps (missed)
+1 GHz grade      389.7 ps (missed)           542.8 ps (missed)
+===============  ==========================  ==========================
+
+The timing models carry no arc from either reset pin to its port, since the
+timer follows no clear arc when it writes them. The chip can take these
+figures as the reset-to-port delays.
+
 Left out or estimated
 ---------------------
 

@@ -81,7 +81,12 @@ port's gate, together with the port's output budget, must then fit in the
 rest of that cycle, and this is the maximum delay set from the reset port.
 For ``rst_n`` it is 1,000 ps at 850 MHz (1,176 less 176 ps), the constraint
 of release 1.1, and 850 ps at 1 GHz (1,000 less 150 ps). For ``csr_rst_n``
-it is 4,000 ps in both grades (8,000 less 4,000 ps).
+it is 4,000 ps in both grades (8,000 less 4,000 ps). Less the output budget,
+the path from the pin to the port must take at most 410 ps at 850 MHz,
+348 ps at 1 GHz and 400 ps for ``csr_rst_n``. It runs through the
+synchroniser's RESETN to QN arc, a clear arc that the timer follows only
+where it is told to, so the sign-off does not time it. The own check
+``reset_ports`` times it at SS on every routed layout.
 
 The register port and the core cross by a four-phase level handshake. The
 request and acknowledge are levels, each through a two-stage synchroniser,
@@ -541,6 +546,40 @@ cells: the over mask (1,024 bits), the slot search's priority register
 sweep's pending mask and the search's full masks (96). These stay on the
 free tree with their multiplexers. The same logic written with the reset
 as an assignment is gated in a reduced case (run 042).
+
+Register-port mend (release 1.7)
+--------------------------------
+
+Release 1.7 mends the register-port crossing and the reset ports' timing by
+an ECO on the routed layouts of release 1.1 and of the 1 GHz grade. The
+function, every cycle figure, the limits, the outline, the ports, the pins,
+the clock trees and every other cell stay as released.
+
+Request level. A scan shift leaves the port's ``csr_clk`` flops in any
+state, and only a core reset is asked for after scan mode. In the released
+RTL the request level is set on an accepted access and cleared only when
+the busy state ends, so a shift that leaves it high with the port idle, or
+in the unused state code, is never cleared by a core reset: the core, whose
+reset clears its record of having seen the request low, never starts the
+access, and the port waits for the acknowledge for ever. In release 1.7
+the request level is low in every state but PORT_BUSY (``next = old next
+AND (busy OR accept)``), so that the core sees it low after any shift and a
+core reset alone returns the handshake to idle. The change is a patch of
+``rtl/tsa_csr_cdc.sv`` (``eco/port_handshake.patch``), which the flow
+applies to a copy. On the routed layouts it is six gates beside the request
+flop: three inverters for the true levels of the two state bits and the
+synchronised ready level, an AND3 for the accept, an AO22 for the mask and
+an AND2 into the flop's D pin.
+
+Reset ports. Every released layout missed the bound above: the port's gate
+took the synchroniser output from deep in the reset tree or from the
+heavily loaded bypass gate, and the reset pin reaches the synchroniser
+through a chain of buffers that the shift mode's removal check at FF keeps.
+Each port gate now takes its synchroniser output from a copy of the bypass
+gate of its own beside it, with the same four inputs, and the timing stage
+then resizes cells on the two paths with the clear arcs timed. The copy is
+logically the synchroniser output, so equivalence and the crossing schemes
+are as before.
 
 Floorplan
 ---------
