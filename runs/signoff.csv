@@ -59,6 +59,26 @@ tsa-1.6,setup_slack_ns,0.178764
 tsa-1.6,synth_cells,32822
 tsa-1.6,timed_endpoints,26296
 tsa-1.6,wire_length_um,462441
+tsa-1.7,bench_direct_cycles_per_slot,2
+tsa-1.7,bench_mixed_update_cycles,7128
+tsa-1.7,bench_readout_latency_cycles,3
+tsa-1.7,bench_release_update_cycles,6434
+tsa-1.7,bench_swap_cycles_beyond_hops,9
+tsa-1.7,bench_update_cycles,5339
+tsa-1.7,bench_walk_cycles_per_hop,1
+tsa-1.7,cell_area_um2,5445.27
+tsa-1.7,core_area_um2,34184.9
+tsa-1.7,die_area_um2,34184.9
+tsa-1.7,excepted_endpoints,244
+tsa-1.7,exceptions,16
+tsa-1.7,hold_slack_ns,0.005489
+tsa-1.7,max_delays_ns,6.176
+tsa-1.7,period_ns,1.176
+tsa-1.7,power_mw,61.2952
+tsa-1.7,setup_slack_ns,0.176773
+tsa-1.7,synth_cells,34496
+tsa-1.7,timed_endpoints,26202
+tsa-1.7,wire_length_um,482786
 tsa-1ghz,bench_direct_cycles_per_slot,2
 tsa-1ghz,bench_mixed_update_cycles,7255
 tsa-1ghz,bench_readout_latency_cycles,3
