@@ -14,6 +14,7 @@ from drc_windows import Grid, fail
 #   drc_screen.py place LAYOUT.gds LIST OUT...   add the windows of stopped draws to LIST (a JSON file)
 #   drc_screen.py choose LAYOUT.gds LIST DRAW... the seeds of LIST (or of the lists in a folder LIST) that best add
 #                                                to the whole draws given
+#   drc_screen.py choose --windows FILE ...      the same for only the windows of FILE (a JSON list of [column, row])
 #
 # A stopped draw checks nothing: it only shows which windows its seed takes. Only whole draws count as checked.
 
@@ -68,8 +69,21 @@ def place(gds, listing, folders):
         fail(f"{len(refused)} folders not placed: seeds {' '.join(refused)}")
 
 
-def choose(gds, listing, folders):
+def targets(grid, path):
+    try:
+        windows = {tuple(window) for window in json.loads(Path(path).read_text())}
+    except (OSError, ValueError, TypeError) as error:
+        fail(f"{path}: no list of windows ({error})")
+    inside = {(column, row) for column in range(grid.columns) for row in range(grid.rows)}
+    outside = sorted(map(str, windows - inside))
+    if outside:
+        fail(f"{path}: {len(outside)} windows lie outside the {grid.columns} x {grid.rows} grid, such as {outside[0]}")
+    return windows
+
+
+def choose(gds, listing, folders, only=None):
     grid = Grid(gds)
+    wanted, label = (grid.holding, "windows holding wires") if only is None else (targets(grid, only), "target windows")
     listing = Path(listing)
     seeds = {}
     for path in sorted(listing.glob("*.json")) if listing.is_dir() else [listing]:
@@ -91,9 +105,9 @@ def choose(gds, listing, folders):
         windows, _ = grid.draw(folder)
         checked |= windows
         seeds.pop(seed, None)
-    missing = grid.holding - checked - begun
-    print(f"{len(checked & grid.holding)} of {len(grid.holding)} windows holding wires checked by "
-          f"{len(folders) - running} draws, {len((begun & grid.holding) - checked)} more taken by running ones; "
+    missing = wanted - checked - begun
+    print(f"{len(checked & wanted)} of {len(wanted)} {label} checked by "
+          f"{len(folders) - running} draws, {len((begun & wanted) - checked)} more taken by running ones; "
           f"{len(missing)} unchecked; {len(seeds)} seeds screened")
     # how often the screened seeds take each unchecked window
     for window in sorted(missing, key=lambda cell: (cell[1], cell[0])):
@@ -117,7 +131,10 @@ if __name__ == "__main__":
         start(*sys.argv[2:])
     elif len(sys.argv) >= 5 and sys.argv[1] == "place":
         place(sys.argv[2], sys.argv[3], sys.argv[4:])
-    elif len(sys.argv) >= 4 and sys.argv[1] == "choose":
+    elif len(sys.argv) >= 6 and sys.argv[1:3] == ["choose", "--windows"]:
+        choose(sys.argv[4], sys.argv[5], sys.argv[6:], sys.argv[3])
+    elif len(sys.argv) >= 4 and sys.argv[1] == "choose" and "--windows" not in sys.argv:
         choose(sys.argv[2], sys.argv[3], sys.argv[4:])
     else:
-        fail("usage: drc_screen.py start CONFIG SEED OUT [CORES] | place LAYOUT.gds LIST OUT... | choose LAYOUT.gds LIST DRAW...")
+        fail("usage: drc_screen.py start CONFIG SEED OUT [CORES] | place LAYOUT.gds LIST OUT... "
+             "| choose [--windows FILE] LAYOUT.gds LIST DRAW...")
