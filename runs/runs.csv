@@ -41,3 +41,4 @@ run,stage,frame,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 042,trial,256,166.1,0.0,8.2,0,0,,32834,"release 1.6 clock gating trial (runs/042-gating-trial.rst): synthesis infers 48 gates for 1,251 bits (none for about 1,700 bits whose synchronous reset comes straight from the reset synchroniser's kit cells); four layouts routed with no overflow and no router marker; 042a to 042c each miss the far memory's slew or clock lead, 042d places its clock buffer halfway and passes every own check; sign-off power 59.674 mW, S = 1.621 mW (2.6 %); figures of 042d, cells after synthesis"
 043,signoff,256,178.8,0.0,7.8,0,0,5364.0,38121,"release 1.6 full layout in the working build (byte for byte trial 042d): SIGNOFF PASS for tsa-1.6 with 30 checks and with 31 under --release; power 59.674 mW against 61.295 mW; own checks pass; the three released DEFs rebuilt byte for byte under the changed scripts"
 044,drc,256,,,,,0,,,"release 1.6 DRC draws: 236 seeds screened, 17 whole draws beside the default draw, 249 of 306 windows holding wires checked, 0 markers beyond the stock rules; 57 windows open"
+045,signoff,256,176.8,0.0,5.5,0,0,5445.3,39029,"release 1.7: ECO on release 1.1 and the grade (register-port request level held low outside PORT_BUSY, six gates; each reset port's gate on a copy of its synchroniser's bypass; repair with the clear arcs timed); reset_ports 342.5/393.4 ps (bounds 410/400) and on the grade 330.8/380.2 ps (348/400); make signoff on a clean checkout of 217bc65: SIGNOFF PASS for all six configurations, all routed DEFs as the working build's, own checks pass on both 1.7 layouts; figures of the 850 MHz layout"

@@ -99,3 +99,23 @@ tsa-1ghz,setup_slack_ns,0.127966
 tsa-1ghz,synth_cells,33164
 tsa-1ghz,timed_endpoints,26200
 tsa-1ghz,wire_length_um,459906
+tsa-1ghz-1.7,bench_direct_cycles_per_slot,2
+tsa-1ghz-1.7,bench_mixed_update_cycles,7255
+tsa-1ghz-1.7,bench_readout_latency_cycles,3
+tsa-1ghz-1.7,bench_release_update_cycles,6519
+tsa-1ghz-1.7,bench_swap_cycles_beyond_hops,9
+tsa-1ghz-1.7,bench_update_cycles,5263
+tsa-1ghz-1.7,bench_walk_cycles_per_hop,1
+tsa-1ghz-1.7,cell_area_um2,5356.76
+tsa-1ghz-1.7,core_area_um2,34184.9
+tsa-1ghz-1.7,die_area_um2,34184.9
+tsa-1ghz-1.7,excepted_endpoints,244
+tsa-1ghz-1.7,exceptions,16
+tsa-1ghz-1.7,hold_slack_ns,0.008121
+tsa-1ghz-1.7,max_delays_ns,5.85
+tsa-1ghz-1.7,period_ns,1
+tsa-1ghz-1.7,power_mw,72.3563
+tsa-1ghz-1.7,setup_slack_ns,0.128287
+tsa-1ghz-1.7,synth_cells,33117
+tsa-1ghz-1.7,timed_endpoints,26202
+tsa-1ghz-1.7,wire_length_um,459981
