@@ -83,7 +83,7 @@ ECO
 The timing stage (``flow/timing_eco.tcl`` with ``TIMING_CLEAR_ARCS=1``)
 then repairs on extracted wires. At 850 MHz the worst setup at SS went from
 -79.8 to +8.1 ps by resizing five cells, short of the 30 ps aimed at; on the
-grade from -119.1 to +18.1 ps by resizing 22. With a hold margin of 3 ps the
+grade from -119.1 to +18.1 ps by resizing 20. With a hold margin of 3 ps the
 first trial also padded 60 endpoints that met hold with 45 buffers, so the
 stage takes only real hold misses (margin just under 0) and added none.
 
