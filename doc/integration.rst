@@ -419,8 +419,8 @@ outline, ports, pin shapes and pin order are release 1.1's, which its
 sign-off holds against release 1.1's routed DEF, and its abstract equals
 ``views/tsa.lef`` in pins, layers and outline (own check
 ``abstract_match``). Everything in the sections above holds for it, but for
-what this section gives. Release 1.1 stays the released 850 MHz layout
-until release 1.6 is signed off.
+what this section gives. Release 1.6 is not released, and has neither the
+register-port mend nor the reset-port repair of release 1.7.
 
 ``make r16-handoff`` builds its views into ``build/1.6/`` under the names
 that the release's flow gives them (``6_final.gds``, ``6_final.lef``,
